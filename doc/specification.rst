@@ -1,0 +1,496 @@
+Heron-CEC specification
+=======================
+
+Heron-CEC compresses the uplink SRS channel estimate of one 100 MHz carrier of a 64-antenna radio. It takes comb-2
+SRS bins from the fronthaul deframer, removes the base sequence, turns each 8-PRB segment of each antenna into 64
+delay taps with an IDFT, cuts a four-tap window for each of up to eight cyclic-shift users, and sends the windows in
+block floating point to the beamforming weight engine. A tracker moves each user's window to the power peak of the
+previous symbol. The gateway carries four instances.
+
+The block is ``heron_cec``, hardened flat in ASAP7 at 1.125 GHz (889 ps) at the SS corner (0.63 V, 100 C). It holds
+ten SRAM macros and about 50,000 placed cells. The ports, registers and stream formats are in the interface
+document (Heron-CEC interface). This document gives the plan behind them: units, schedule, number formats,
+resets, clocks, floorplan and power.
+
+Data flow
+---------
+
+A symbol arrives segment by segment. A segment holds 48 bins of each of 64 antennas, 768 beats in all. The core
+processes one antenna segment, called an antenna slot, every 16 cycles, so a segment takes 1,024 cycles and a
+full-band symbol of 35 segments takes 35,840 cycles (31.9 us of the 35.7 us symbol).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+     - Storage
+   * - Ingress
+     - ``heron_ingress``
+     - AXI4-Stream slave, skid buffer, beat counting, framing checks
+     - registers
+   * - Comb grid
+     - ``heron_grid``
+     - writes a segment into the free bank, reads three bins a cycle from the full one
+     - 4 x fakeram7_256x256
+   * - Sequence store
+     - ``heron_sequence``
+     - holds the base sequence, serves the descrambler and the register block
+     - 2 x fakeram_256x64
+   * - Descrambler
+     - ``heron_descrambler``
+     - three complex multipliers, bin times conjugate sequence
+     - pipeline registers
+   * - IDFT
+     - ``heron_idft``
+     - four-lane radix-4 multi-path delay commutator, 64 points, three stages
+     - commutator delay lines
+   * - Tap network
+     - ``heron_tap_network``
+     - writes the four lanes into a 64-tap bank, reads one user window a cycle
+     - 2 x 64 taps in flip-flops
+   * - Quantizer
+     - ``heron_quantizer``
+     - shared exponent per window, 7-bit mantissas
+     - pipeline registers
+   * - Tap buffer
+     - ``heron_tap_buffer``
+     - writes eight windows per slot into the filling bank, streams the other bank
+     - 4 x fakeram_256x64
+   * - Tracker
+     - ``heron_tracker``
+     - tap power, 64 sums, peak search, window starts
+     - 64 x 28-bit sums
+   * - Control
+     - ``heron_control``
+     - segment and symbol sequencing, configuration shadow, status
+     - registers
+   * - Registers
+     - ``heron_regs``
+     - AXI4-Lite slave, staging registers, sequence access requests
+     - registers, ``s_axil_aclk``
+   * - Wrappers
+     - ``heron_sram_256x256``, ``heron_sram_256x64``, ``heron_clock_gate``, ``heron_reset_register``
+     - one per macro type, the clock gate cell and the reset port register
+     - 
+
+Comb grid packing
+~~~~~~~~~~~~~~~~~
+
+Bins 48 to 63 of the 64-point IDFT input are zero, so the first radix-4 stage needs three input lanes. At cycle
+``t`` (0 to 15) of a slot, lanes 0, 1 and 2 carry bins ``t``, ``t+16`` and ``t+32``. The grid stores its words in
+that order, so the IDFT needs no input reordering.
+
+A bank is two macros. The writer holds beats 0 to 3 of an antenna and pairs beat ``b`` with beat ``b+4`` into word
+``4a + b`` of the first macro, so that word holds bins ``4b`` to ``4b+3`` in its low half and ``4b+16`` to
+``4b+19`` in its high half. Beats 8 and 9 form word ``2a`` of the second macro and beats 10 and 11 word ``2a+1``. At
+cycle ``t`` the first macro's word ``4a + t/4`` serves lanes 0 and 1 and the second macro's word ``2a + t/8`` serves
+lane 2, so a slot reads the first macro every fourth cycle and the second every eighth. Each bank keeps the number
+of beats written and a first-of-symbol flag. A bin beyond the last written beat reads as zero, which is how a
+short segment is zero-filled without writing.
+
+Sequence store mapping
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sequence word ``w`` (entries ``4w`` to ``4w+3``, entry ``4w`` in the low 16 bits) lives in macro ``w mod 2`` at
+address ``w / 2``. A slot needs words ``12s + g``, ``12s + 4 + g`` and ``12s + 8 + g`` for cycles ``4g`` to
+``4g+3``. The three share a parity, so one macro serves a group of four cycles with three reads and the other
+is free. Register accesses take the free cycles.
+
+Slot schedule and latency
+-------------------------
+
+The path from the first grid read of a slot to its last tap-buffer write has a fixed length and never stalls. Every
+pipeline shifts on every cycle with a valid bit, so the last slot of a segment drains with no input behind it. Clock
+gates stay open while valid data is inside a unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Grid read and word register
+     - 2
+   * - Lane alignment
+     - 1
+   * - Descrambler
+     - 3
+   * - IDFT, first input to last output (15 input cycles, three butterfly stages, commutators of 12 and 3)
+     - 37
+   * - Tap network: bank complete, eight window reads at one a cycle, two mux stages
+     - 11
+   * - Quantizer
+     - 3
+   * - Tap-buffer write register
+     - 1
+   * - Total
+     - 58
+
+The limit is 64 cycles, because the weight engine reads at a fixed offset. The RTL at first synthesis must be at or
+under 58, which keeps six cycles for later timing fixes. The tap network reads all eight users and the tap buffer
+writes all eight windows of every slot, whether a user is enabled or not, so the latency does not depend on the
+user set.
+
+Four IDFT lanes are needed for this bound. With two lanes the 48 bins would enter two a cycle, so the last one
+enters 23 cycles after the first, and the 64 taps would leave two a cycle, at least 55 cycles after the first
+input. The grid, descrambler, quantizer and write register add at least 10 more, 65 or more before any butterfly
+pipeline.
+
+Segment start rules
+~~~~~~~~~~~~~~~~~~~
+
+Control starts a segment only when all of these hold, and otherwise waits with the pipeline idle:
+
+1. The grid bank for the segment is full.
+2. The tap-buffer bank that the segment will fill has been streamed out completely.
+3. At least 1,024 cycles have passed since the previous segment started.
+4. For the first segment of a symbol, the windows for that symbol have been published.
+
+A segment's tap-buffer bank is complete about 1,067 cycles after the segment starts, and the bank must be empty
+981 cycles later, so its 512 reads need 52.2% of those cycles. Rule 2 therefore costs nothing while
+``m_axis_tready`` is high at least 53% of the time.
+
+Symbol boundary
+~~~~~~~~~~~~~~~
+
+A symbol ends once its last segment (or its last complete one, if a ``tuser`` cut it short) has passed the tap
+network and the tracker. Control then copies the staged configuration if ``APPLY`` is set, and asks the tracker to
+publish windows. With tracking on, the tracker searches its sums (64 cycles); otherwise it takes the configured
+starts. The next symbol's first segment waits for the publish. The gap between symbols is then about 150 cycles
+(the last slot's latency plus the search), so back-to-back symbols repeat within 36,100 cycles, inside the 40,162
+cycles of a symbol. The copy comes after the last window read of the symbol, so every slot of a symbol uses the same
+windows and user set. Each tap-buffer bank keeps the user set that it was filled with, because the stream of a
+symbol's last segment overlaps the next symbol.
+
+While control waits for the first segment of a symbol, it drops any full grid bank whose first-of-symbol flag is
+clear (an extra segment). While it waits for the next segment of a symbol, a full bank with the flag set ends the
+symbol early (a short symbol). Both are counted.
+
+Number formats
+--------------
+
+All values are two's complement. "Round half up" means add half of the last kept unit and take the floor. The
+reference model (``model/heron_model.py``) computes every stage in these formats, and its width check runs each
+stage on worst-case inputs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Format
+     - Rule
+   * - Input bin
+     - 16-bit I and Q
+     - 
+   * - Sequence entry
+     - 8-bit I and Q
+     - 
+   * - Descrambler product
+     - 25-bit I and Q
+     - ``(a + jb)(c - jd)``: I = ``ac + bd``, Q = ``bc - ad``
+   * - Descrambler output
+     - 12-bit I and Q
+     - shift right 11 with round half up, saturate to -2,048 to 2,047
+   * - Twiddle
+     - 10-bit cosine and sine
+     - ``floor(511 cos(2 pi k/N) + 0.5)``, same for sine; the factor 1 bypasses the multiplier
+   * - Butterfly output
+     - 13-bit I and Q
+     - sum of four inputs, shift right 2 with round half up
+   * - Twiddle product
+     - 13-bit I and Q
+     - 23-bit product, shift right 9 with round half up
+   * - IDFT tap
+     - 13-bit I and Q
+     - 
+   * - Window mantissa
+     - 7-bit I and Q, 4-bit shared exponent
+     - see Quantizer
+   * - Tap power
+     - 16-bit unsigned
+     - ``(I^2 + Q^2) >> 8``, truncated
+   * - Tap sum
+     - 28-bit unsigned
+     - sum over every antenna and segment of a symbol
+
+Descrambler
+~~~~~~~~~~~
+
+Each bin is multiplied by the conjugate of its sequence entry. The product has 25 bits (at most 2 x 2^15 x 2^7 =
+2^23 in magnitude). It is shifted right by 11 with round half up and saturated to 12 bits. A unit-modulus sequence
+scaled to 127 then gives an output of about the input over 16.
+
+IDFT
+~~~~
+
+The IDFT computes ``X[k] = sum over n of x[n] e^(+j 2 pi n k / 64)`` in three radix-4 decimation-in-frequency stages,
+each followed by a divide by 4 with round half up. With ``n = n1 + 16 n2`` and ``k = k2 + 4 k3 + 16 k4``:
+
+1. Stage 1 combines ``x[n1 + 16 n2]`` over ``n2`` for output ``k2``, scales, and multiplies by ``W64^(n1 k2)``.
+2. Stage 2 combines within each group of 16 over ``m2`` (with ``n1 = m1 + 4 m2``) for output ``k3``, scales, and
+   multiplies by ``W16^(m1 k3)``.
+3. Stage 3 combines over ``m1`` for output ``k4`` and scales.
+
+The radix-4 butterfly for the inverse transform is ``y0 = x0 + x1 + x2 + x3``, ``y1 = x0 + j x1 - x2 - j x3``,
+``y2 = x0 - x1 + x2 - x3`` and ``y3 = x0 - j x1 - x2 + j x3``. Twiddle ``W`` is ``e^(+j 2 pi / N)`` in the format
+above. A factor of exactly 1 (``n1 k2 = 0`` or ``m1 k3 = 0``) passes the value unchanged.
+
+No IDFT stage overflows 13 bits. A descrambled bin has a magnitude of at most 2,048 x 2^0.5 = 2,896.3. A butterfly
+and its divide by 4 do not raise the largest magnitude except by rounding (at most 0.71), and no twiddle exceeds
+511.7/512 in magnitude, so after the three stages every component stays under 2,900, well inside 4,095.
+
+The output leaves in frames of 16 cycles. At output cycle ``c`` (0 to 15), lane ``l`` carries tap
+``16 l + 4 (c mod 4) + c / 4``. Each lane therefore holds 16 taps, each at a fixed cycle of the frame.
+
+Tap network
+~~~~~~~~~~~
+
+The tap network writes a frame into one of its two 64-tap banks, which alternate every slot. After the frame's
+last cycle it reads one window a cycle for users 0 to 7: taps ``w``, ``w+1``, ``w+2`` and ``w+3`` modulo 64, where ``w``
+is the user's published window start. Every lane reaches every window output, so this is the widest network in the
+block. It lies between the IDFT and the quantizer in the floorplan, and no timing exception touches it.
+
+Quantizer
+~~~~~~~~~
+
+For the eight components of a window, the exponent ``e`` is the smallest value from 0 to 7 for which every
+component ``x`` satisfies ``-64 <= floor(x / 2^e) <= 63``. Each mantissa is ``floor((x + 2^(e-1)) / 2^e)`` for
+``e > 0`` and ``x`` for ``e = 0``, saturated to -64 to 63. Rounding can carry a mantissa from 63 to 64, which the
+saturation catches. A 13-bit component needs at most ``e = 7`` (4,095 / 128 < 64).
+
+Tracker
+~~~~~~~
+
+Tap power is ``I^2 + Q^2``, at most 2,900^2 x 2 < 2^24, shifted right by 8 into 16 bits (at most 32,851). A symbol adds
+64 x 35 = 2,240 powers into each sum, at most 73.6 million, inside 28 bits. Lane ``l`` keeps the 16 sums of taps
+``16 l`` to ``16 l + 15`` in a register file addressed by the frame cycle, and writes a sum back a fixed number of
+cycles after reading it. A tap's sum is then touched at most once every 16 cycles, so the adder can be pipelined with
+no hazard logic, and a gap between slots of any length leaves the sums in place. This is the interleaved pipelined
+accumulation of "Research on a Kind of Accumulator Basing on Multilevel Pipeline Adder" (section 3.1.1). The first
+slot of a symbol writes its power in place of the old sum.
+
+Unit boundaries
+---------------
+
+Units exchange frames with a valid bit and a tag, never with fixed offsets between units. A frame of a slot is 16
+consecutive valid cycles with its index (0 to 15) beside it. The tag names the slot and travels with it.
+
+.. list-table:: Slot tag (14 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 5:0
+     - antenna
+   * - 11:6
+     - segment within the symbol
+   * - 12
+     - first segment of a symbol
+   * - 13
+     - tap-buffer bank that the segment fills
+
+.. list-table:: Unit signals
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+   * - Control to grid and sequence
+     - ``slot_start`` (one-cycle pulse) with ``slot_tag``, ``grid_release`` (frees the read bank)
+   * - Grid to control
+     - ``grid_ready`` (the read bank is full), ``grid_first`` (its first-of-symbol flag), ``grid_busy``
+   * - Ingress to control
+     - ``event_early_tlast``, ``event_missing_tlast``, ``event_tuser_in_segment`` (one-cycle pulses)
+   * - Descrambler to IDFT
+     - ``valid``, ``index``, ``tag``, three lanes of ``{Q[11:0], I[11:0]}``
+   * - IDFT to tap network and tracker
+     - ``valid``, ``index``, ``tag``, four lanes of ``{Q[12:0], I[12:0]}``
+   * - Tap network to quantizer
+     - ``valid``, ``user``, ``tag``, four taps of ``{Q[12:0], I[12:0]}`` (tap ``i`` in bits ``26 i + 25 : 26 i``)
+   * - Quantizer to tap buffer
+     - ``valid``, ``user``, ``tag``, 64-bit window word
+   * - Tap buffer to control
+     - ``tap_bank_empty[1:0]``, ``slot_written`` (pulse with the write of user 7)
+   * - Control to tracker
+     - ``publish`` (pulse) with the shadow ranges, precursors, window starts and ``tracking``
+   * - Tracker to control and tap network
+     - ``windows`` (eight 6-bit starts, user ``u`` in bits ``6u + 5 : 6u``), ``publish_done`` (pulse), ``busy``
+   * - Registers to control
+     - staging registers, ``apply`` (level), ``clear_stats`` (pulse)
+   * - Control to registers
+     - status values, ``copy_done`` (held for two ``clk`` cycles), ``core_in_reset``
+   * - Registers and sequence store
+     - ``sequence_request`` (toggle) with word address, half, write, data and strobes; ``sequence_ack`` (toggle)
+       with read data
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Notes
+   * - ``clk``
+     - ``clk``
+     - 889 ps
+     - core, from the gateway's clock spine at the southwest corner
+   * - ``axil_clk``
+     - ``s_axil_aclk``
+     - 1,778 ps
+     - divided 2:1 from the same root outside the block, a generated clock of ``clk`` in the SDC
+   * - shift clock
+     - ``clk`` and ``s_axil_aclk``
+     - 5 ns
+     - scan shift at 200 MHz in mode ``shift``
+
+Uncertainty is 27 ps for setup and 8 ps for hold on every clock. Because ``axil_clk`` is a generated clock of
+``clk``, paths between the two are timed as synchronous and need no synchronizer. A signal from ``clk`` to
+``axil_clk`` is held for two ``clk`` cycles, or toggled, so that exactly one ``axil_clk`` edge samples it.
+
+Both resets are active low and synchronous, because no ASAP7 scan flip-flop has an asynchronous reset. Each domain
+registers its reset once at the port (``heron_reset_register``) and distributes it. The sequence store's access
+port and its handshake with the register block are in the ``s_axil_aresetn`` domain, though clocked by ``clk``,
+so sequence loads work while the core is in reset. The descrambler's read control and data are in the ``rst_n``
+domain, so an ``s_axil_aresetn`` reset alone never disturbs a symbol. The SRAM contents are not reset.
+
+Every clock gate is held open while its domain's distributed reset is asserted, because a synchronous reset never
+reaches a register behind a closed gate.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - What it must cover
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - port register and distribution (2), clock-gate latch (1), the longest pipeline of the core reached only
+       through a gate (4), with margin
+   * - ``s_axil_aresetn``
+     - 8 ``s_axil_aclk`` cycles
+     - port register and distribution (2), the copy into the ``clk`` domain (1), the sequence handshake (2), with
+       margin
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Name
+     - Case analysis
+   * - Functional
+     - ``func``
+     - ``scan_en`` = 0
+   * - Scan shift
+     - ``shift``
+     - ``scan_en`` = 1, both clock ports on the 5 ns shift clock
+
+The design has full scan and clock gating. Clock gates sit behind ``heron_clock_gate``, an ICG cell whose test
+enable is ``scan_en``. Gates are placed per unit and per bank (a few dozen in all), not per register, because every
+gated branch makes the 80 ps skew limit harder. The flow replaces flip-flops with SDFH scan cells and stitches 16
+chains by placement. Chains never cross clock domains, so the ``axil_clk`` domain has its own chain.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+   * - Core clock
+     - 889 ps at SS, 0.63 V, 100 C
+   * - Uncertainty
+     - setup 27 ps, hold 8 ps
+   * - Port budgets
+     - ``s_axis_`` 356 ps, ``m_axis_`` 400 ps, ``s_axil_`` 960 ps, from the mean clock arrival
+   * - Clock tree
+     - insertion at most 350 ps, skew at most 80 ps, over every register and macro clock pin, SS and FF
+   * - Vt mix
+     - SLVT at most 25% of cells
+   * - Utilization
+     - 47%, in a 1.2:1 landscape rectangle
+   * - Layers
+     - signals on M2 to M7, M8 and M9 for power
+   * - Static IR drop
+     - 3% per rail
+   * - Latency and throughput
+     - at most 64 cycles, fixed; 35,840 cycles per full-band symbol
+
+Floorplan
+---------
+
+The block is one level. Its outline follows from 47% utilization, counted as standard cells, taps and macros over
+the core area, in a 1.2:1 landscape rectangle. The macros take 15,385 um2 (4 x 2,793 + 6 x 702). The cells are
+estimated at 8,300 um2 (about 11,000 scan flip-flops at 0.36 um2 and 39,000 other cells at 0.11 um2). That gives a
+core of about 50,400 um2, or 246 x 205 um. The first placed area replaces the estimate, and the outline is fixed at
+RTL freeze from the first routed area.
+
+The floorplan follows the data from west to east:
+
+- The comb grid is on the west side, near the clock corner. The four 256x256 macros stand in two facing pairs, each
+  pair with one macro in MY and one in R0, so that both pin edges face a shared channel of about 25 um. The grid
+  writer and reader sit in those channels. The ``s_axis`` pins enter at mid-height on the west edge.
+- The sequence store sits beside the descrambler, just east of the grid, with its pins facing it.
+- The IDFT, tap network, quantizer and tracker fill the middle, in that order from west to east.
+- The four tap-buffer macros form a column on the east edge in R0, pins facing west, with a gap at mid-height where
+  the ``m_axis`` pins leave.
+- AXI4-Lite and scan pins are on the south edge, and the register block sits above them. The ``clk`` and
+  ``s_axil_aclk`` pins are within 10 um of the southwest corner.
+
+Macros keep R0 or MY only, since their pins are M4 stubs on one vertical edge. Each macro has a 2 um halo, and
+channels where pins face each other are at least 20 um wide.
+
+Clock tree
+----------
+
+Insertion delay must be at most 350 ps and skew at most 80 ps over every register and macro clock pin of ``clk``
+and ``axil_clk``, at both sign-off corners. The farthest sinks, the top tap-buffer macros, are about 420 um
+(Manhattan) from the clock pin. An RVT tree with a bank gate in series comes to 340 to 400 ps there at SS, so the
+trunk, the tree buffers and the clock gates are SLVT (about 500 cells). A placed trunk of large buffers runs on M6
+and M7 from the southwest corner to the centre of the register mass, with the tree builder below it. A bank gate
+drives one tree level instead of adding a stage. The far path is budgeted at 300 ps at SS: trunk 90 ps, tree 160
+ps, gate 50 ps. The macros' clock pins hang on the register tree. The ``axil_clk`` tree is padded to the ``clk``
+tree's latency, because paths between the two are timed as synchronous.
+
+Power grid
+----------
+
+Signals route on M2 to M7, and M8 and M9 carry only power. The grid has M1 and M2 follow-pins, M5 and M6 straps,
+and M7, M8 and M9 straps, with block power pins on M9. Macros get M5 straps over their M4 pins. Static IR drop
+must be at most 3% of the supply per rail, with each 256x256 macro drawing 3.0 mW and each 256x64 macro 1.2 mW.
+The flow sets the resistance of M8 and M9 to the extraction rules' 8.4e-3 and 8.9e-3, which the platform lacks.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Estimated cells
+   * - Ingress and comb grid
+     - 5,000
+   * - Sequence store and descrambler
+     - 6,000
+   * - IDFT
+     - 14,000
+   * - Tap network
+     - 8,000
+   * - Quantizer and tap buffer
+     - 3,000
+   * - Tracker
+     - 5,000
+   * - Control and registers
+     - 3,000
+   * - Synthesized total
+     - 44,000
+   * - Placed, with scan, tree, repair and about 3,000 macro hold buffers
+     - about 53,000
+
+Placed cells are counted without taps, endcaps, fill and decap. The macros' 50 ps hold time at every corner needs
+about two buffers on each of their 1,508 input pins at FF. The number of IDFT lanes is 4, as the latency bound
+requires. The first synthesis count is recorded against this estimate, and if it is far off, this section is
+corrected with the reason.

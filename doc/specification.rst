@@ -262,7 +262,7 @@ saturation catches. A 13-bit component needs at most ``e = 7`` (4,095 / 128 < 64
 Tracker
 ~~~~~~~
 
-Tap power is ``I^2 + Q^2``, at most 2,900^2 x 2 < 2^24, shifted right by 8 into 16 bits (at most 32,851). A symbol adds
+Tap power is ``I^2 + Q^2``, which is under 2,900^2 because the IDFT keeps every tap's magnitude under 2,900. Shifted right by 8 it fits 16 bits (at most 32,851). A symbol adds
 64 x 35 = 2,240 powers into each sum, at most 73.6 million, inside 28 bits. Lane ``l`` keeps the 16 sums of taps
 ``16 l`` to ``16 l + 15`` in a register file addressed by the frame cycle, and writes a sum back a fixed number of
 cycles after reading it. A tap's sum is then touched at most once every 16 cycles, so the adder can be pipelined with

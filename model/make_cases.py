@@ -167,7 +167,7 @@ def case_config():
     source = Source(13, offsets=[4, 2, 0, 5, 3, 2, 4, 0])
     ranges = [8 * u for u in range(8)]
     configs = [
-        fixed_config(2, {0, 3, 5}, [60, 9, 17, 20, 36, 41, 50, 57]),
+        fixed_config(2, {0, 3, 5}, [4, 9, 17, 20, 36, 41, 50, 57]),
         tracking_config(2, True, {1, 2, 6}, [1] * 8, [0, 1, 2, 3, 4, 5, 6, 7], ranges, [7] * 8),
         tracking_config(2, True, set(range(8)), [0] * 8, [2, 0, 1, 3, 2, 1, 0, 2],
                         [4, 12, 20, 28, 36, 44, 52, 60], [3, 3, 3, 3, 3, 3, 3, 7]),

@@ -329,7 +329,8 @@ After every copy and every symbol end, the core publishes the window starts for 
 ``tracking`` set and at least one symbol accumulated since the core's reset, each user's window start is its peak
 tap less its precursor (modulo 64). Otherwise it is ``USERu.window``. The first segment of a symbol does not start
 until the windows are published, so a copy while the core is between symbols delays the next symbol by at most 100
-cycles.
+cycles. ``WINDOWS0`` and ``WINDOWS1`` show the new starts once the publish ends, at most 80 cycles after
+``APPLY`` clears.
 
 A ``segments`` value of 0 is stored as 1 and a value over 35 as 35.
 

@@ -1,7 +1,8 @@
 // IDFT twiddle multiplier
 
 module heron_twiddle_multiply #(
-    parameter int STRIDE = 1
+    parameter int STRIDE = 1,
+    parameter int STAGES = 3
 ) (
     input  logic        clk,
     input  logic [3:0]  lookup_step,
@@ -9,50 +10,75 @@ module heron_twiddle_multiply #(
     output logic [25:0] out_sample
 );
 
-    logic signed [10:0] cosine_next;
-    logic signed [10:0] sine_next;
+    localparam int DIGITS = 5;
+    localparam int ROWS = 2 * DIGITS + 1;
+    localparam int WIDTH = 22;
 
-    // Radix-4 Booth digits of the twiddle, each as negate, once and twice
-    logic [5:0]  cosine_negate;
-    logic [5:0]  cosine_once;
-    logic [5:0]  cosine_twice;
-    logic [5:0]  sine_negate;
-    logic [5:0]  sine_once;
-    logic [5:0]  sine_twice;
-    logic [5:0]  cosine_negate_next;
-    logic [5:0]  cosine_once_next;
-    logic [5:0]  cosine_twice_next;
-    logic [5:0]  sine_negate_next;
-    logic [5:0]  sine_once_next;
-    logic [5:0]  sine_twice_next;
+    typedef logic [WIDTH - 1:0] row_set_t [ROWS];
+
+    logic signed [9:0]  cosine_next;
+    logic signed [9:0]  sine_next;
+    logic               unity_next;
+    logic [DIGITS-1:0]  cosine_negate_next;
+    logic [DIGITS-1:0]  cosine_once_next;
+    logic [DIGITS-1:0]  cosine_twice_next;
+    logic [DIGITS-1:0]  sine_negate_next;
+    logic [DIGITS-1:0]  sine_once_next;
+    logic [DIGITS-1:0]  sine_twice_next;
+    logic [WIDTH - 1:0] real_fix_next;
+    logic [WIDTH - 1:0] imag_fix_next;
+
+    logic [DIGITS-1:0]  cosine_negate;
+    logic [DIGITS-1:0]  cosine_once;
+    logic [DIGITS-1:0]  cosine_twice;
+    logic [DIGITS-1:0]  sine_negate;
+    logic [DIGITS-1:0]  sine_once;
+    logic [DIGITS-1:0]  sine_twice;
+    logic [WIDTH - 1:0] real_fix;
+    logic [WIDTH - 1:0] imag_fix;
+    logic [STAGES-1:0]  unity_pipe;
+    logic [25:0]        bypass_pipe [STAGES - 1];
 
     logic signed [12:0] real_in;
     logic signed [12:0] imag_in;
-    logic signed [14:0] real_row [2][6];
-    logic signed [14:0] imag_row [2][6];
+    row_set_t           real_rows;
+    row_set_t           imag_rows;
+    row_set_t           real_first;
+    row_set_t           imag_first;
+    row_set_t           real_second;
+    row_set_t           imag_second;
+    logic [WIDTH - 1:0] real_sum;
+    logic [WIDTH - 1:0] imag_sum;
 
-    logic signed [16:0] real_digit [6];
-    logic signed [16:0] imag_digit [6];
-    logic signed [19:0] real_half [2];
-    logic signed [19:0] imag_half [2];
-    logic signed [16:0] real_digit_next [6];
-    logic signed [16:0] imag_digit_next [6];
-    logic signed [19:0] real_half_next [2];
-    logic signed [19:0] imag_half_next [2];
-    logic signed [23:0] real_sum;
-    logic signed [23:0] imag_sum;
-
-    // Three-operand sums through one carry-save step
-    function automatic logic signed [16:0] add3_17(logic [16:0] a, logic [16:0] b, logic [16:0] c);
-        return (a ^ b ^ c) + (((a & b) | (a & c) | (b & c)) << 1);
+    // One level of 3:2 counters over the first count rows
+    function automatic row_set_t compress(row_set_t rows, int count);
+        row_set_t result;
+        int kept;
+        kept = 0;
+        for (int r = 0; r < ROWS; r++) begin
+            result[r] = '0;
+        end
+        for (int g = 0; g + 3 <= count; g += 3) begin
+            result[kept] = rows[g] ^ rows[g + 1] ^ rows[g + 2];
+            result[kept + 1] = ((rows[g] & rows[g + 1]) | (rows[g] & rows[g + 2]) | (rows[g + 1] & rows[g + 2])) << 1;
+            kept += 2;
+        end
+        for (int r = count - count % 3; r < count; r++) begin
+            result[kept] = rows[r];
+            kept += 1;
+        end
+        return result;
     endfunction
 
-    function automatic logic signed [19:0] add3_20(logic [19:0] a, logic [19:0] b, logic [19:0] c);
-        return (a ^ b ^ c) + (((a & b) | (a & c) | (b & c)) << 1);
-    endfunction
-
-    function automatic logic signed [23:0] add3_24(logic [23:0] a, logic [23:0] b, logic [23:0] c);
-        return (a ^ b ^ c) + (((a & b) | (a & c) | (b & c)) << 1);
+    // Booth row for one digit, ones' complement when negated
+    function automatic logic [WIDTH - 1:0] booth_row(logic signed [12:0] value, logic negate, logic once,
+                                                     logic twice, int digit);
+        logic signed [14:0] magnitude;
+        magnitude = (once ? 15'(value) : 15'sd0) | (twice ? 15'(value) <<< 1 : 15'sd0);
+        if (negate) begin
+            magnitude = ~magnitude;
+        end
+        return WIDTH'(magnitude) << (2 * digit);
     endfunction
 
     // Twiddle for the next sample
@@ -61,16 +87,17 @@ module heron_twiddle_multiply #(
     ) u_table (
         .step   (lookup_step),
         .cosine (cosine_next),
-        .sine   (sine_next)
+        .sine   (sine_next),
+        .unity  (unity_next)
     );
 
-    // Recode both factors ahead of the register
+    // Recode both factors into radix-4 Booth digits
     always_comb begin
-        logic [12:0] cosine_padded;
-        logic [12:0] sine_padded;
-        cosine_padded = {cosine_next[10], cosine_next, 1'b0};
-        sine_padded = {sine_next[10], sine_next, 1'b0};
-        for (int i = 0; i < 6; i++) begin
+        logic [10:0] cosine_padded;
+        logic [10:0] sine_padded;
+        cosine_padded = {cosine_next, 1'b0};
+        sine_padded = {sine_next, 1'b0};
+        for (int i = 0; i < DIGITS; i++) begin
             logic [2:0] cosine_bits;
             logic [2:0] sine_bits;
             cosine_bits = cosine_padded[2 * i +: 3];
@@ -84,6 +111,23 @@ module heron_twiddle_multiply #(
         end
     end
 
+    // Gather the +1 of every negated row and the rounding half into one row.
+    // The real part subtracts the sine rows, so their negate flags are inverted.
+    always_comb begin
+        logic [WIDTH - 1:0] real_carries;
+        logic [WIDTH - 1:0] imag_carries;
+        real_carries = '0;
+        imag_carries = '0;
+        for (int i = 0; i < DIGITS; i++) begin
+            real_carries[2 * i +: 2] = {cosine_negate_next[i] && !sine_negate_next[i],
+                                        cosine_negate_next[i] ^ !sine_negate_next[i]};
+            imag_carries[2 * i +: 2] = {sine_negate_next[i] && cosine_negate_next[i],
+                                        sine_negate_next[i] ^ cosine_negate_next[i]};
+        end
+        real_fix_next = real_carries + WIDTH'(256);
+        imag_fix_next = imag_carries + WIDTH'(256);
+    end
+
     always_ff @(posedge clk) begin
         cosine_negate <= cosine_negate_next;
         cosine_once <= cosine_once_next;
@@ -91,77 +135,69 @@ module heron_twiddle_multiply #(
         sine_negate <= sine_negate_next;
         sine_once <= sine_once_next;
         sine_twice <= sine_twice_next;
+        real_fix <= real_fix_next;
+        imag_fix <= imag_fix_next;
     end
 
-    // Partial product rows in ones' complement, the +1 of a negated row goes in
-    // as a separate carry. Row 0 of each pair multiplies by the cosine, row 1 by
-    // the sine, and the real part negates the sine row to subtract it.
+    // Carry the bypass flag and the unmultiplied sample beside the product
+    always_ff @(posedge clk) begin
+        unity_pipe <= {unity_pipe[STAGES-2:0], unity_next};
+        bypass_pipe[0] <= in_sample;
+        for (int k = 1; k < STAGES - 1; k++) begin
+            bypass_pipe[k] <= bypass_pipe[k - 1];
+        end
+    end
+
+    // Build the partial product rows
     assign real_in = in_sample[12:0];
     assign imag_in = in_sample[25:13];
 
     always_comb begin
-        for (int i = 0; i < 6; i++) begin
-            logic signed [14:0] real_once;
-            logic signed [14:0] real_twice;
-            logic signed [14:0] imag_once;
-            logic signed [14:0] imag_twice;
-            logic signed [14:0] real_by_cosine;
-            logic signed [14:0] imag_by_sine;
-            logic signed [14:0] real_by_sine;
-            logic signed [14:0] imag_by_cosine;
-            real_once = 15'(real_in);
-            real_twice = 15'(real_in) <<< 1;
-            imag_once = 15'(imag_in);
-            imag_twice = 15'(imag_in) <<< 1;
-            real_by_cosine = (cosine_once[i] ? real_once : 15'sd0) | (cosine_twice[i] ? real_twice : 15'sd0);
-            imag_by_sine = (sine_once[i] ? imag_once : 15'sd0) | (sine_twice[i] ? imag_twice : 15'sd0);
-            real_by_sine = (sine_once[i] ? real_once : 15'sd0) | (sine_twice[i] ? real_twice : 15'sd0);
-            imag_by_cosine = (cosine_once[i] ? imag_once : 15'sd0) | (cosine_twice[i] ? imag_twice : 15'sd0);
-            real_row[0][i] = cosine_negate[i] ? ~real_by_cosine : real_by_cosine;
-            real_row[1][i] = sine_negate[i] ? imag_by_sine : ~imag_by_sine;
-            imag_row[0][i] = sine_negate[i] ? ~real_by_sine : real_by_sine;
-            imag_row[1][i] = cosine_negate[i] ? ~imag_by_cosine : imag_by_cosine;
+        for (int i = 0; i < DIGITS; i++) begin
+            real_rows[i] = booth_row(real_in, cosine_negate[i], cosine_once[i], cosine_twice[i], i);
+            real_rows[DIGITS + i] = booth_row(imag_in, !sine_negate[i], sine_once[i], sine_twice[i], i);
+            imag_rows[i] = booth_row(imag_in, cosine_negate[i], cosine_once[i], cosine_twice[i], i);
+            imag_rows[DIGITS + i] = booth_row(real_in, sine_negate[i], sine_once[i], sine_twice[i], i);
         end
+        real_rows[2 * DIGITS] = real_fix;
+        imag_rows[2 * DIGITS] = imag_fix;
     end
 
-    // Add the cosine and sine rows of each digit position, with both carries
-    // in a third row. Each multi-operand sum is reduced by hand with a 3:2
-    // carry-save step so that synthesis builds a single fast adder per sum.
-    always_comb begin
-        for (int i = 0; i < 6; i++) begin
-            real_digit_next[i] = add3_17(17'(real_row[0][i]), 17'(real_row[1][i]),
-                                         17'({cosine_negate[i] && !sine_negate[i], cosine_negate[i] ^ !sine_negate[i]}));
-            imag_digit_next[i] = add3_17(17'(imag_row[0][i]), 17'(imag_row[1][i]),
-                                         17'({sine_negate[i] && cosine_negate[i], sine_negate[i] ^ cosine_negate[i]}));
+    // Compress 11 rows to 4
+    always_ff @(posedge clk) begin
+        real_first <= compress(compress(compress(real_rows, 11), 8), 6);
+        imag_first <= compress(compress(compress(imag_rows, 11), 8), 6);
+    end
+
+    // Compress 4 rows to 2
+    always_ff @(posedge clk) begin
+        real_second <= compress(compress(real_first, 4), 3);
+        imag_second <= compress(compress(imag_first, 4), 3);
+    end
+
+    // Add the two rows, and keep bits 21 to 9 of the rounded product
+    assign real_sum = real_second[0] + real_second[1];
+    assign imag_sum = imag_second[0] + imag_second[1];
+
+    if (STAGES == 3) begin : g_three
+
+        // Select the product or the unmultiplied sample
+        always_ff @(posedge clk) begin
+            out_sample <= unity_pipe[2] ? bypass_pipe[1] : {imag_sum[21:9], real_sum[21:9]};
         end
-    end
 
-    always_ff @(posedge clk) begin
-        real_digit <= real_digit_next;
-        imag_digit <= imag_digit_next;
-    end
+    end else begin : g_four
+        logic [25:0] product;
 
-    // Add the low three and the high three digit positions
-    always_comb begin
-        for (int h = 0; h < 2; h++) begin
-            real_half_next[h] = add3_20(20'(real_digit[3 * h]), 20'(real_digit[3 * h + 1]) <<< 2,
-                                        20'(real_digit[3 * h + 2]) <<< 4);
-            imag_half_next[h] = add3_20(20'(imag_digit[3 * h]), 20'(imag_digit[3 * h + 1]) <<< 2,
-                                        20'(imag_digit[3 * h + 2]) <<< 4);
+        always_ff @(posedge clk) begin
+            product <= {imag_sum[21:9], real_sum[21:9]};
         end
-    end
 
-    always_ff @(posedge clk) begin
-        real_half <= real_half_next;
-        imag_half <= imag_half_next;
-    end
+        // Select the product or the unmultiplied sample
+        always_ff @(posedge clk) begin
+            out_sample <= unity_pipe[3] ? bypass_pipe[2] : product;
+        end
 
-    // Combine, round half up and drop 9 bits
-    assign real_sum = add3_24(24'(real_half[0]), 24'(real_half[1]) <<< 6, 24'sd256);
-    assign imag_sum = add3_24(24'(imag_half[0]), 24'(imag_half[1]) <<< 6, 24'sd256);
-
-    always_ff @(posedge clk) begin
-        out_sample <= {imag_sum[21:9], real_sum[21:9]};
     end
 
 endmodule

@@ -5,7 +5,6 @@ import math
 import pathlib
 
 SCALE = 511
-UNITY = 512
 POINTS = 64
 
 HEADER = """\
@@ -16,8 +15,9 @@ module heron_twiddle_table #(
     parameter int STRIDE = 1
 ) (
     input  logic [3:0]         step,
-    output logic signed [10:0] cosine,
-    output logic signed [10:0] sine
+    output logic signed [9:0] cosine,
+    output logic signed [9:0] sine,
+    output logic               unity
 );
 
     logic [5:0] exponent;
@@ -25,8 +25,10 @@ module heron_twiddle_table #(
     // Wrap the exponent onto the 64-point circle
     assign exponent = 6'(STRIDE * step);
 
-    // Look up W64 to the exponent. Exponent 0 holds 512 rather than 511, so the
-    // rounded product returns the sample unchanged and no bypass mux is needed.
+    // Flag the factor 1 for the bypass
+    assign unity = exponent == 6'd0;
+
+    // Look up W64 to the exponent
     always_comb begin
         case (exponent)
 """
@@ -40,14 +42,12 @@ endmodule
 
 
 def entry(k):
-    if k == 0:
-        return UNITY, 0
     angle = 2.0 * math.pi * k / POINTS
     return math.floor(SCALE * math.cos(angle) + 0.5), math.floor(SCALE * math.sin(angle) + 0.5)
 
 
 def literal(value):
-    return f"-11'sd{-value}" if value < 0 else f"11'sd{value}"
+    return f"-10'sd{-value}" if value < 0 else f"10'sd{value}"
 
 
 def main():

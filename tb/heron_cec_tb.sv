@@ -1193,6 +1193,9 @@ module heron_cec_tb;
         end
         write_register(ADDRESS_APPLY, 32'd1);
         wait_apply_clear(40);
+
+        // Wait out the peak search, which publishes at most 80 cycles after APPLY clears
+        wait_cycles(80);
         for (int u = 0; u < 8; u++) begin
             window = (peak_window + 5 - u) & 63;
             windows[u / 4][8 * (u % 4) +: 8] = 8'(window);

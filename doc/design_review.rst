@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by reading and by working concrete cases
+through it. A second reading of the plan found six more cases. The table keeps each failing case with its fix and
+the test or run that covers it. Runs named ``test=...`` are runs of the top-level testbench
+(``tb/heron_cec_tb.sv``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - At two IDFT lanes the 48 bins enter two a cycle and the taps leave two a cycle, so one slot needs 65 cycles
+       or more against the 64-cycle limit.
+     - serious
+     - LANES is 4. The first synthesis count is recorded and never chooses the lane count.
+     - Specification, Slot schedule and latency; first synthesis in ``runs/``
+   * - DR-2
+     - ``rst_n`` falls mid-segment while the deframer holds the next beat. After reset the beat counter takes
+       that beat as beat 0, and every later antenna mixes two antennas.
+     - serious
+     - The ingress drops beats until ``tuser`` after a reset or a missing ``tlast``, zero-fills a short segment,
+       closes a symbol cut short, and counts each case.
+     - ``test=reset``, ``test=framing``
+   * - DR-3
+     - A synchronous reset never reaches flip-flops behind a closed clock gate, so flags keep power-up values and
+       ``m_axis_tvalid`` is unknown after reset.
+     - serious
+     - Every clock gate is open while its domain's reset is asserted. The reset lengths count the gate's latch.
+     - ``test=reset`` from random start states; the four-state Icarus run
+   * - DR-4
+     - A sequence write waits behind the descrambler, and ``rst_n`` then clears the handshake, so ``bvalid``
+       never rises.
+     - serious
+     - The sequence access port and its handshake are in the ``s_axil_aresetn`` domain. A core-status access
+       during ``rst_n`` completes at once with SLVERR.
+     - ``test=reset`` (``rst_n`` in each phase of a sequence write and a status read, a load with ``rst_n``
+       held)
+   * - DR-5
+     - The shadow copy was taken at symbol start, after the tracker had used the old precursor and range.
+     - serious
+     - Staging registers and an apply bit. The copy comes after a symbol's last window read, before the peak
+       search, and at reset release.
+     - ``test=config``
+   * - DR-6
+     - The far tap-buffer macro's clock pin is 420 um from the clock pin, and an RVT tree with a gate in series
+       gives 340 to 400 ps against the 350 ps limit.
+     - serious
+     - SLVT trunk, tree buffers and gates, bank gates driving a tree level, a 300 ps budget for the far path.
+     - Clock insertion and skew script on every routed layout, SS and FF
+   * - DR-7
+     - The platform's fakeram models OR a write into the old word, so a reused bank returns the OR of two
+       segments.
+     - serious
+     - Every own simulation compiles an overwrite model of each macro type. signoff corrects the platform model
+       itself.
+     - ``test=workload`` (each bank reused over 37 segments); ``make bench-or`` fails with the OR models
+   * - DR-8
+     - The output stream needs 52.2% ready, not 50%.
+     - minor
+     - 53% stated in the interface.
+     - ``test=backpressure`` at about 40% ready
+   * - DR-9
+     - A lone high-half sequence write committed the word with a stale low half.
+     - minor
+     - Every 32-bit sequence write is a read, merge and write (see R2-3).
+     - ``test=sequence``
+   * - DR-10
+     - An IDFT that shifts only on valid input strands the last antenna; sums that rotate every clock slip in a
+       gap.
+     - minor
+     - Pipelines shift every cycle with valid bits. The tracker's sums are addressed by tap index.
+     - ``test=gaps``
+   * - DR-11
+     - The platform marks SDF* and ICG* as dont-use.
+     - minor
+     - The flow takes them off the list. The floorplan check confirms SDFH cells in the chains.
+     - ``flow/scripts/check_floorplan.py``
+   * - DR-12
+     - Bins 0, 16 and 32 lie in three grid words, and a bank has two single-port macros.
+     - minor
+     - Beats ``b`` and ``b+4`` share a word of the first macro, beats 8 to 11 go to the second.
+     - The latency figure of ``test=workload``
+   * - DR-13
+     - On ``s_axil_`` an input-to-output path has -169 ps of slack.
+     - minor
+     - Every port output comes from a flip-flop.
+     - Sign-off timing of the port budgets
+   * - DR-14
+     - The cell and area estimates left out hold buffers and taps.
+     - minor
+     - Counts exclude taps and fill. 3,000 hold buffers are added to the estimate.
+     - First synthesis and placement counts in ``runs/``
+   * - DR-15
+     - A sequence load during a symbol mixes two sequences.
+     - minor
+     - ``STATUS.between_symbols``, and a stated outcome for a write during a symbol.
+     - ``test=sequence``
+   * - DR-16
+     - A core reset cuts the tap stream without ``tlast``.
+     - minor
+     - The interface states that the stream resumes at the first word of a symbol.
+     - ``test=reset``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - With tracking off, a window change applied during symbol N was copied at the last grid read, while the
+       last two antennas still had their windows to read, so they used the new window.
+     - serious
+     - The copy comes after the symbol's last window read in the tap network, and the next symbol waits for it.
+     - ``test=config`` (window 4 to 20 during a symbol)
+   * - R2-2
+     - An apply while the core is idle waited for the end of a symbol, so the next symbol ran with the old set.
+     - serious
+     - A copy is also taken at once while the core is between symbols, and the windows are published again.
+     - ``test=config``
+   * - R2-3
+     - A lone low-half sequence write was held until a high half came, so an acknowledged write could miss the
+       SRAM.
+     - serious
+     - No held half. Every 32-bit write is a read, merge and write, answered after the SRAM write.
+     - ``test=sequence``
+   * - R2-4
+     - Segments beyond the configured count filled both grid banks, and nothing freed them, so the input hung.
+     - serious
+     - While waiting for a symbol, control drops and counts a full bank that does not start a symbol.
+     - ``test=framing``
+   * - R2-5
+     - After a missing ``tlast`` the ingress dropped to the next ``tlast``, so every later segment of the symbol
+       was descrambled with the wrong sequence words.
+     - serious
+     - After a missing ``tlast`` the ingress drops beats until the next ``tuser``.
+     - ``test=framing``
+   * - R2-6
+     - An ``s_axil_aresetn`` reset alone cleared the sequence store's read registers under a running symbol.
+     - serious
+     - The descrambler's read control and data are in the ``rst_n`` domain. Only the access port and its
+       handshake are in the ``s_axil_aresetn`` domain.
+     - ``test=reset`` (``s_axil_aresetn`` alone mid-symbol)

@@ -1,0 +1,53 @@
+# Heron-CEC ORFS design configuration
+
+export DESIGN_NAME = heron_cec
+export DESIGN_NICKNAME = heron_cec
+export PLATFORM = asap7
+
+export HERON_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export HERON_FLOW := $(HERON_ROOT)/flow
+HERON_PLATFORM = $(FLOW_HOME)/platforms/asap7
+
+# Sources
+HERON_RTL ?= $(addprefix $(HERON_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(HERON_ROOT)/design.json'))['files']))"))
+export VERILOG_FILES = $(HERON_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(HERON_FLOW)/constraints/heron_cec_func.sdc
+export HERON_SCAN_FREE = 1
+
+# Macros
+export ADDITIONAL_LEFS = $(HERON_PLATFORM)/lef/fakeram7_256x256.lef $(HERON_PLATFORM)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(HERON_PLATFORM)/lib/NLDM/fakeram7_256x256.lib $(HERON_PLATFORM)/lib/NLDM/fakeram_256x64.lib
+
+# Synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+HERON_FLOORPLAN ?= $(WORK_HOME)/floorplan
+-include $(HERON_FLOORPLAN)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(HERON_FLOORPLAN)/macros.tcl
+export PRE_IO_PLACEMENT_TCL = $(HERON_FLOORPLAN)/pins.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(HERON_FLOW)/scripts/pdn.tcl
+export POST_FLOORPLAN_TCL = $(HERON_FLOW)/scripts/scan_replace.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HERON_FLOW)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HERON_FLOW)/scripts/supply_connect.tcl
+export POST_RESIZE_TCL = $(HERON_FLOW)/scripts/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(HERON_FLOW)/scripts/supply_connect.tcl
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Reports
+export PRE_FINAL_REPORT_TCL = $(HERON_FLOW)/scripts/layer_rc.tcl

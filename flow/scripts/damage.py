@@ -1,0 +1,73 @@
+# Damaged copies for the check selftest
+
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+
+def load(path):
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(path)
+    return tech, design, design.getBlock()
+
+
+def first(block, test):
+    for inst in block.getInsts():
+        if test(inst):
+            return inst
+    raise SystemExit("damage: no instance to damage")
+
+
+def rotate_macro(block):
+    macro = first(block, lambda inst: inst.getMaster().isBlock())
+    macro.setPlacementStatus("PLACED")
+    macro.setOrient("R180")
+    macro.setPlacementStatus("FIRM")
+    return "%s turned to R180" % macro.getName()
+
+
+def move_pin(block):
+    bterm = block.findBTerm("s_axis_tdata[0]")
+    bpin = bterm.getBPins()[0]
+    box = bpin.getBoxes()[0]
+    layer = box.getTechLayer()
+    width = box.xMax() - box.xMin()
+    height = box.yMax() - box.yMin()
+    die = block.getDieArea()
+    odb.dbBPin.destroy(bpin)
+    moved = odb.dbBPin_create(bterm)
+    odb.dbBox_create(moved, layer, die.xMax() - width, die.yMax() // 2, die.xMax(), die.yMax() // 2 + height)
+    moved.setPlacementStatus("FIRM")
+    return "s_axis_tdata[0] moved to the east edge"
+
+
+def break_chain(block):
+    flop = first(block, lambda inst: inst.getMaster().getName().startswith("SDFH"))
+    flop.findITerm("SI").disconnect()
+    return "SI of %s disconnected" % flop.getName()
+
+
+def cut_supply(block):
+    cell = first(block, lambda inst: inst.getMaster().getName().startswith("NAND2"))
+    for iterm in cell.getITerms():
+        if iterm.getSigType() == "POWER":
+            iterm.disconnect()
+    return "VDD of %s disconnected" % cell.getName()
+
+
+def main():
+    source, out, kind = sys.argv[1], sys.argv[2], sys.argv[3]
+    damages = {"rotate_macro": rotate_macro, "move_pin": move_pin, "break_chain": break_chain, "cut_supply": cut_supply}
+    os.makedirs(out, exist_ok=True)
+    tech, design, block = load(source)
+    what = damages[kind](block)
+    path = os.path.join(out, kind + ".odb")
+    design.writeDb(path)
+    print("damage: %s, %s" % (os.path.basename(path), what))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,4 @@
+# Supply connection
+
+# Connect the supply pins of cells that placement and repair added
+global_connect

@@ -119,16 +119,17 @@ gates stay open while valid data is inside a unit.
    * - IDFT, first input to last output (15 input cycles, three butterfly stages, commutators of 12 and 3)
      - 37
    * - Tap network: bank complete, eight window reads at one a cycle, two mux stages
-     - 11
+     - 10
    * - Quantizer
      - 3
    * - Tap-buffer write register
      - 1
    * - Total
-     - 58
+     - 57
 
 The limit is 64 cycles, because the weight engine reads at a fixed offset. The RTL at first synthesis must be at or
-under 58, which keeps six cycles for later timing fixes. The tap network reads all eight users and the tap buffer
+under 58, which keeps six cycles for later timing fixes. The stage-1 twiddle multipliers work inside the first
+commutator's delay lines, so they add no cycle. The tap network reads all eight users and the tap buffer
 writes all eight windows of every slot, whether a user is enabled or not, so the latency does not depend on the
 user set.
 
@@ -296,7 +297,9 @@ consecutive valid cycles with its index (0 to 15) beside it. The tag names the s
    * - From, to
      - Signals
    * - Control to grid and sequence
-     - ``slot_start`` (one-cycle pulse) with ``slot_tag``, ``grid_release`` (frees the read bank)
+     - ``slot_start`` (one-cycle pulse) with ``slot_tag``; ``grid_release``, sent with a segment's last
+       ``slot_start`` or alone to drop a bank, which switches the reader to the other bank and frees the old one
+       once its reads have left the grid
    * - Grid to control
      - ``grid_ready`` (the read bank is full), ``grid_first`` (its first-of-symbol flag), ``grid_busy``
    * - Ingress to control

@@ -97,7 +97,6 @@ module heron_control (
     logic         copy_between;
     logic         copy_now;
     logic         publish_now;
-    logic         last_slot_settled;
     logic         release_segment;
 
     assign slot_tag = {tag_bank, tag_first, tag_segment, antenna};
@@ -136,9 +135,9 @@ module heron_control (
     assign copy_now = phase == PHASE_COPY || copy_between || (drain_done && apply_seen);
     assign publish_now = phase == PHASE_COPY || copy_between || drain_done;
 
-    // Give the grid two cycles to raise grid_busy for the last slot before trusting it
-    assign last_slot_settled = !running || (antenna == LAST_ANTENNA && slot_cycle >= 4'd2);
-    assign release_segment = holding && last_slot_settled && !grid_busy;
+    // Release the bank together with the last slot_start, so the next bank's flags are settled
+    // by the segment's last cycle and the next segment can follow it at once
+    assign release_segment = holding && running && antenna == LAST_ANTENNA - 6'd1 && slot_cycle == LAST_CYCLE;
 
     // Step the symbol phase
     always_ff @(posedge clk) begin

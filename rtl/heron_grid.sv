@@ -27,6 +27,8 @@ module heron_grid (
 
     // Bank flags
     logic [1:0]   full;
+    logic [1:0]   releasing;
+    logic [1:0]   reads_left;
     logic [1:0]   first;
     logic [9:0]   beats [2];
     logic         write_bank;
@@ -90,7 +92,7 @@ module heron_grid (
     assign write_accept = write_valid && write_ready;
     assign close_accept = write_close && write_ready;
 
-    assign grid_ready = full[read_bank];
+    assign grid_ready = full[read_bank] && !releasing[read_bank];
     assign grid_first = first[read_bank];
     assign grid_busy = slot_active || fetch_valid || word_valid || lane_valid;
 
@@ -98,10 +100,18 @@ module heron_grid (
     assign hold_select = write_position < 4'd8 ? write_position[1:0] : {1'b0, write_position[1]};
     assign pair_second = write_position < 4'd8 ? write_position[2] : write_position[0];
 
+    // Find the banks with a read in the request or fetch stage
+    always_comb begin
+        for (int b = 0; b < 2; b++) begin
+            reads_left[b] = (request_valid && request_bank == 1'(b)) || (fetch_valid && fetch_bank == 1'(b));
+        end
+    end
+
     // Advance the writer and the bank flags
     always_ff @(posedge clk) begin
         if (reset) begin
             full <= 2'b00;
+            releasing <= 2'b00;
             first <= 2'b00;
             beats[0] <= 10'd0;
             beats[1] <= 10'd0;
@@ -142,9 +152,17 @@ module heron_grid (
                 full[close_bank] <= 1'b1;
             end
 
-            if (grid_release && full[read_bank]) begin
-                full[read_bank] <= 1'b0;
+            // Switch the reader at once on a release, but keep the old bank full until its last
+            // read has passed the fetch stage, so a release may come with a segment's last slot_start.
+            if (grid_release && grid_ready) begin
+                releasing[read_bank] <= 1'b1;
                 read_bank <= !read_bank;
+            end
+            for (int b = 0; b < 2; b++) begin
+                if (releasing[b] && !reads_left[b]) begin
+                    full[b] <= 1'b0;
+                    releasing[b] <= 1'b0;
+                end
             end
         end
     end

@@ -28,8 +28,10 @@ module heron_idft (
     localparam int DEPTH = STAGE3;
     localparam int TAG_MIDDLE = 11;
 
-    logic         valid_pipe [0:DEPTH];
+    logic [DEPTH:0] valid_pipe;
+    logic [DEPTH:1] valid_delay;
     logic [3:0]   index_pipe [0:DEPTH];
+    logic [3:0]   index_delay [1:DEPTH];
     logic [13:0]  tag_early;
     logic [13:0]  tag_middle;
     logic         line_enable;
@@ -46,25 +48,25 @@ module heron_idft (
     logic [77:0]  commutator2_out;
     logic [25:0]  commutator2_last;
 
-    // Valid and index pipeline
-    assign valid_pipe[0] = in_valid;
+    // Valid and index pipeline, position 0 being the input
+    assign valid_pipe = {valid_delay, in_valid};
     assign index_pipe[0] = in_index;
+
+    for (genvar p = 1; p <= DEPTH; p++) begin : g_index
+        assign index_pipe[p] = index_delay[p];
+    end
 
     always_ff @(posedge clk) begin
         if (reset) begin
-            for (int p = 1; p <= DEPTH; p++) begin
-                valid_pipe[p] <= 1'b0;
-            end
+            valid_delay <= '0;
         end else begin
-            for (int p = 1; p <= DEPTH; p++) begin
-                valid_pipe[p] <= valid_pipe[p - 1];
-            end
+            valid_delay <= valid_pipe[DEPTH - 1:0];
         end
     end
 
     always_ff @(posedge clk) begin
         for (int p = 1; p <= DEPTH; p++) begin
-            index_pipe[p] <= index_pipe[p - 1];
+            index_delay[p] <= index_pipe[p - 1];
         end
     end
 

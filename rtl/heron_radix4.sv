@@ -69,8 +69,10 @@ module heron_radix4 #(
 
         // Register the partial sums while lane 3 arrives
         always_ff @(posedge clk) begin
-            total_real <= partial_real;
-            total_imag <= partial_imag;
+            for (int k = 0; k < 4; k++) begin
+                total_real[k] <= partial_real[k];
+                total_imag[k] <= partial_imag[k];
+            end
         end
 
         assign last_real = in_last[12:0];

@@ -26,7 +26,7 @@ module heron_tap_network (
 
     // Tap storage, a 16-deep shift register per lane and bank. After a frame,
     // stage k of lane l holds the tap of frame cycle 15 - k.
-    logic [1:0][3:0][15:0][25:0] bank;
+    logic [15:0][25:0] bank [2][4];
 
     logic        select_valid;
     logic [2:0]  select_user;
@@ -74,10 +74,7 @@ module heron_tap_network (
 
         always_ff @(posedge bank_clk[b]) begin
             for (int l = 0; l < 4; l++) begin
-                bank[b][l][0] <= tap_lanes[26 * l +: 26];
-                for (int k = 1; k < 16; k++) begin
-                    bank[b][l][k] <= bank[b][l][k - 1];
-                end
+                bank[b][l] <= {bank[b][l][14:0], tap_lanes[26 * l +: 26]};
             end
         end
     end

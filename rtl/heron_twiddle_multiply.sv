@@ -14,7 +14,7 @@ module heron_twiddle_multiply #(
     localparam int ROWS = 2 * DIGITS + 1;
     localparam int WIDTH = 22;
 
-    typedef logic [WIDTH - 1:0] row_set_t [ROWS];
+    typedef logic [ROWS - 1:0][WIDTH - 1:0] row_set_t;
 
     logic signed [9:0]  cosine_next;
     logic signed [9:0]  sine_next;

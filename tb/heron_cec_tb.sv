@@ -342,13 +342,20 @@ module heron_cec_tb;
     int input_tlast_cycle [0:MAX_SEGMENTS-1];
     int beats_accepted = 0;
 
-    // Work at the falling edge, so every handshake is decided by values that are stable at the next rising edge
+    // Keep the tready that the last rising edge sampled
+    bit input_ready_sampled = 1'b0;
+
+    always @(posedge clk) begin
+        input_ready_sampled <= s_axis_tready === 1'b1;
+    end
+
+    // Work at the falling edge on the handshake of the rising edge just passed
     always @(negedge clk) begin
-        if (s_axis_tvalid && s_axis_tready === 1'b1) begin
+        if (s_axis_tvalid && input_ready_sampled) begin
             beats_accepted++;
             if (s_axis_tlast) begin
                 if (input_tlast_count < MAX_SEGMENTS) begin
-                    input_tlast_cycle[input_tlast_count] = cycle + 1;
+                    input_tlast_cycle[input_tlast_count] = cycle;
                 end
                 input_tlast_count++;
             end
@@ -1633,17 +1640,15 @@ module heron_cec_tb;
         $display("run %s: clk period %0.3f ns", test_name, 2.0 * half_period);
 
         initial_reset();
-        case (test_name)
-            "workload":     run_workload();
-            "framing":      run_framing();
-            "backpressure": run_backpressure();
-            "config":       run_config();
-            "sequence":     run_sequence();
-            "registers":    run_registers();
-            "reset":        run_reset();
-            "gaps":         run_gaps();
-            default:        fail($sformatf("unknown test %s", test_name));
-        endcase
+        if (test_name == "workload") run_workload();
+        else if (test_name == "framing") run_framing();
+        else if (test_name == "backpressure") run_backpressure();
+        else if (test_name == "config") run_config();
+        else if (test_name == "sequence") run_sequence();
+        else if (test_name == "registers") run_registers();
+        else if (test_name == "reset") run_reset();
+        else if (test_name == "gaps") run_gaps();
+        else fail($sformatf("unknown test %s", test_name));
         check_errors(test_name);
         $display("BENCH PASS");
         $finish(0);

@@ -24,17 +24,107 @@ module heron_descrambler (
     output logic        busy
 );
 
-    // Radix-4 Booth term of one bin digit times an entry component
-    function automatic logic signed [9:0] booth_term(input logic [2:0] digit, input logic signed [7:0] entry);
-        logic signed [9:0] wide;
-        wide = 10'(entry);
-        case (digit)
-            3'b001, 3'b010: booth_term = wide;
-            3'b011:         booth_term = wide <<< 1;
-            3'b100:         booth_term = -(wide <<< 1);
-            3'b101, 3'b110: booth_term = -wide;
-            default:        booth_term = '0;
-        endcase
+    // Radix-4 Booth digits of an 8-bit entry component as {negate, two, one}, digit k in bit k of each
+    typedef logic [11:0] booth_t;
+
+    // Carry-save pair of a 25-bit sum as {carry, sum}
+    typedef logic [49:0] redundant_t;
+
+    // Sign-extension constant of the eight rows plus the rounding half at bit 10
+    localparam logic [24:0] ROW_CONSTANT = 25'h1560400;
+
+    // Encode an entry component into Booth digits
+    function automatic booth_t booth_encode(input logic [7:0] value);
+        logic [8:0] padded;
+        logic [3:0] one;
+        logic [3:0] two;
+        logic [3:0] negate;
+        padded = {value, 1'b0};
+        for (int k = 0; k < 4; k++) begin
+            one[k] = padded[2 * k + 1] ^ padded[2 * k];
+            two[k] = (padded[2 * k + 2] & ~padded[2 * k + 1] & ~padded[2 * k])
+                   | (~padded[2 * k + 2] & padded[2 * k + 1] & padded[2 * k]);
+            negate[k] = padded[2 * k + 2];
+        end
+        return {negate, two, one};
+    endfunction
+
+    // Negate every digit, which subtracts the product instead of adding it
+    function automatic booth_t booth_negate(input booth_t digits);
+        return {~digits[11:8], digits[7:0]};
+    endfunction
+
+    // Form one partial-product row with its sign bit inverted for the constant
+    function automatic logic [16:0] booth_row(input logic [15:0] value, input logic one, input logic two,
+                                              input logic negate);
+        logic [16:0] chosen;
+        chosen = ({17{one}} & {value[15], value}) | ({17{two}} & {value, 1'b0});
+        chosen = chosen ^ {17{negate}};
+        return {~chosen[16], chosen[15:0]};
+    endfunction
+
+    // Add three rows into a sum and a carry
+    function automatic redundant_t carry_save(input logic [24:0] x, input logic [24:0] y, input logic [24:0] z);
+        logic [24:0] sum;
+        logic [24:0] carry;
+        sum = x ^ y ^ z;
+        carry = {(x[23:0] & y[23:0]) | (x[23:0] & z[23:0]) | (y[23:0] & z[23:0]), 1'b0};
+        return {carry, sum};
+    endfunction
+
+    // Compress first * first_digits + second * second_digits + 1024 into a sum and a carry.
+    // Each row's negate bit sits in a free low bit of the other product's next row, and
+    // the last two go into the constant row through a half adder.
+    function automatic redundant_t dot_product(input logic [15:0] first, input booth_t first_digits,
+                                               input logic [15:0] second, input booth_t second_digits);
+        logic [24:0] row [9];
+        redundant_t level_one [3];
+        redundant_t level_two [2];
+        redundant_t level_three;
+        redundant_t level_four;
+        logic [3:0] first_one;
+        logic [3:0] first_two;
+        logic [3:0] first_negate;
+        logic [3:0] second_one;
+        logic [3:0] second_two;
+        logic [3:0] second_negate;
+
+        // Place the rows
+        first_one = first_digits[3:0];
+        first_two = first_digits[7:4];
+        first_negate = first_digits[11:8];
+        second_one = second_digits[3:0];
+        second_two = second_digits[7:4];
+        second_negate = second_digits[11:8];
+        for (int k = 0; k < 4; k++) begin
+            row[2 * k] = 25'(booth_row(first, first_one[k], first_two[k], first_negate[k])) << (2 * k);
+            row[2 * k + 1] = 25'(booth_row(second, second_one[k], second_two[k], second_negate[k])) << (2 * k);
+        end
+        row[2] = row[2] | 25'(second_negate[0]);
+        row[3] = row[3] | 25'(first_negate[0]);
+        row[4] = row[4] | (25'(second_negate[1]) << 2);
+        row[5] = row[5] | (25'(first_negate[1]) << 2);
+        row[6] = row[6] | (25'(second_negate[2]) << 4);
+        row[7] = row[7] | (25'(first_negate[2]) << 4);
+        row[8] = ROW_CONSTANT | (25'(first_negate[3] ^ second_negate[3]) << 6) | (25'(first_negate[3] & second_negate[3]) << 7);
+
+        // Reduce nine rows to two
+        level_one[0] = carry_save(row[0], row[1], row[2]);
+        level_one[1] = carry_save(row[3], row[4], row[5]);
+        level_one[2] = carry_save(row[6], row[7], row[8]);
+        level_two[0] = carry_save(level_one[0][24:0], level_one[0][49:25], level_one[1][24:0]);
+        level_two[1] = carry_save(level_one[1][49:25], level_one[2][24:0], level_one[2][49:25]);
+        level_three = carry_save(level_two[0][24:0], level_two[0][49:25], level_two[1][24:0]);
+        level_four = carry_save(level_three[24:0], level_three[49:25], level_two[1][49:25]);
+        return level_four;
+    endfunction
+
+    // Take bits 22 to 11, saturated to 12 bits
+    function automatic logic [11:0] round_saturate(input logic [24:0] rounded);
+        if (rounded[24:22] == 3'b000 || rounded[24:22] == 3'b111) begin
+            return rounded[22:11];
+        end
+        return {rounded[24], {11{~rounded[24]}}};
     endfunction
 
     // Read control
@@ -49,22 +139,25 @@ module heron_descrambler (
     logic [1:0]  return_lane;
 
     // Sequence words of the current group
-    logic [63:0] staged_word;
-    logic [63:0] group_word [3];
+    logic [63:0] first_word;
+    logic [47:0] second_word;
+    logic [31:0] third_word;
+    logic [1:0]  entry_phase;
+    logic [15:0] entry [3];
 
     // Pipeline
     logic        a_valid;
     logic [3:0]  a_index;
     logic [13:0] a_tag;
     logic [95:0] a_bins;
+    booth_t      a_entry_i [3];
+    booth_t      a_entry_q [3];
+    logic        a_late_entry;
     logic        b_valid;
     logic [3:0]  b_index;
     logic [13:0] b_tag;
-    logic signed [16:0] b_i_low [3];
-    logic signed [16:0] b_i_high [3];
-    logic signed [16:0] b_q_low [3];
-    logic signed [16:0] b_q_high [3];
-    logic [15:0] entry [3];
+    redundant_t  b_product_i [3];
+    redundant_t  b_product_q [3];
 
     logic        data_enable;
     logic        data_clk;
@@ -121,37 +214,55 @@ module heron_descrambler (
         .gated_clk (data_clk)
     );
 
-    // Swap in the group words together. Lane 0 waits one cycle in the stage register,
-    // and lane 2 arrives a cycle late, so its first entry is taken from the read data.
+    // Capture each word of a group as it returns, less the entries taken from the read data
     always_ff @(posedge data_clk) begin
-        if (return_valid) begin
-            case (return_lane)
-                2'd0: begin
-                    staged_word <= sequence_read_data;
-                end
-                2'd1: begin
-                    group_word[0] <= staged_word;
-                    group_word[1] <= sequence_read_data;
-                end
-                default: begin
-                    group_word[2] <= sequence_read_data;
-                end
-            endcase
+        if (return_valid && return_lane == 2'd0) begin
+            first_word <= sequence_read_data;
+        end
+        if (return_valid && return_lane == 2'd1) begin
+            second_word <= sequence_read_data[63:16];
+        end
+        if (return_valid && return_lane == 2'd2) begin
+            third_word <= sequence_read_data[63:32];
         end
     end
 
-    // Select the entries of this cycle. The schedule depends on the grid presenting
-    // lane cycle t in the cycle after edge t + 2 of the slot, so both must keep that offset.
+    // Count the entry of the group that the arriving lane cycle needs, 0 in the cycle after edge 4g + 2
+    always_ff @(posedge data_clk) begin
+        if (return_valid && return_lane == 2'd0) begin
+            entry_phase <= 2'd0;
+        end else begin
+            entry_phase <= entry_phase + 2'd1;
+        end
+    end
+
+    // Select the entries of the arriving lane cycle. This relies on the grid presenting lane
+    // cycle t in the cycle after edge t + 2 of the slot. A group's second word is still in the
+    // read data register at its first entry and its third word at its second. The third word's
+    // first entry arrives a cycle too late and is taken from the read data in the next stage.
     always_comb begin
-        for (int l = 0; l < 3; l++) begin
-            entry[l] = group_word[l][16 * a_index[1:0] +: 16];
-        end
-        if (a_index[1:0] == 2'd0) begin
-            entry[2] = sequence_read_data[15:0];
-        end
+        entry[0] = first_word[16 * entry_phase +: 16];
+        case (entry_phase)
+            2'd0: begin
+                entry[1] = sequence_read_data[15:0];
+                entry[2] = '0;
+            end
+            2'd1: begin
+                entry[1] = second_word[15:0];
+                entry[2] = sequence_read_data[31:16];
+            end
+            2'd2: begin
+                entry[1] = second_word[31:16];
+                entry[2] = third_word[15:0];
+            end
+            default: begin
+                entry[1] = second_word[47:32];
+                entry[2] = third_word[31:16];
+            end
+        endcase
     end
 
-    // Stage A holds the bins until the entries are ready
+    // Stage valid bits
     always_ff @(posedge clk) begin
         if (reset) begin
             a_valid <= 1'b0;
@@ -164,81 +275,56 @@ module heron_descrambler (
         end
     end
 
+    // Stage A registers the bins with their encoded entries
     always_ff @(posedge data_clk) begin
         a_index <= lane_index;
         a_tag <= lane_tag;
         a_bins <= lane_bins;
+        a_late_entry <= entry_phase == 2'd0;
+        for (int l = 0; l < 3; l++) begin
+            a_entry_i[l] <= booth_encode(entry[l][7:0]);
+            a_entry_q[l] <= booth_encode(entry[l][15:8]);
+        end
     end
 
-    // Stage B sums the Booth terms of the low and high bytes of each bin
+    // Stage B compresses I = ac + bd and Q = bc - ad to carry-save form
     always_ff @(posedge data_clk) begin
         b_index <= a_index;
         b_tag <= a_tag;
         for (int l = 0; l < 3; l++) begin
-            logic [16:0] bin_i;
-            logic [16:0] bin_q;
-            logic signed [7:0] entry_i;
-            logic signed [7:0] entry_q;
-            logic signed [16:0] i_term [8];
-            logic signed [16:0] q_term [8];
-            logic signed [16:0] i_low;
-            logic signed [16:0] i_high;
-            logic signed [16:0] q_low;
-            logic signed [16:0] q_high;
+            logic [15:0] bin_i;
+            logic [15:0] bin_q;
+            booth_t entry_i;
+            booth_t entry_q;
 
-            bin_i = {a_bins[32 * l +: 16], 1'b0};
-            bin_q = {a_bins[32 * l + 16 +: 16], 1'b0};
-            entry_i = entry[l][7:0];
-            entry_q = entry[l][15:8];
+            bin_i = a_bins[32 * l +: 16];
+            bin_q = a_bins[32 * l + 16 +: 16];
+            entry_i = a_entry_i[l];
+            entry_q = a_entry_q[l];
 
-            // Form I = ac + bd and Q = bc - ad digit by digit
-            for (int k = 0; k < 8; k++) begin
-                i_term[k] = 17'(booth_term(bin_i[2 * k +: 3], entry_i)) + 17'(booth_term(bin_q[2 * k +: 3], entry_q));
-                q_term[k] = 17'(booth_term(bin_q[2 * k +: 3], entry_i)) - 17'(booth_term(bin_i[2 * k +: 3], entry_q));
+            // Encode the late third-word entry here
+            if (l == 2 && a_late_entry) begin
+                entry_i = booth_encode(sequence_read_data[7:0]);
+                entry_q = booth_encode(sequence_read_data[15:8]);
             end
 
-            i_low = i_term[0] + (i_term[1] <<< 2) + (i_term[2] <<< 4) + (i_term[3] <<< 6);
-            i_high = i_term[4] + (i_term[5] <<< 2) + (i_term[6] <<< 4) + (i_term[7] <<< 6);
-            q_low = q_term[0] + (q_term[1] <<< 2) + (q_term[2] <<< 4) + (q_term[3] <<< 6);
-            q_high = q_term[4] + (q_term[5] <<< 2) + (q_term[6] <<< 4) + (q_term[7] <<< 6);
-
-            b_i_low[l] <= i_low;
-            b_i_high[l] <= i_high;
-            b_q_low[l] <= q_low;
-            b_q_high[l] <= q_high;
+            b_product_i[l] <= dot_product(bin_i, entry_i, bin_q, entry_q);
+            b_product_q[l] <= dot_product(bin_q, entry_i, bin_i, booth_negate(entry_q));
         end
     end
 
-    // Stage C joins the halves, rounds half up at bit 11 and saturates
+    // Stage C adds, rounds half up at bit 11 and saturates
     always_ff @(posedge data_clk) begin
         bin_index <= b_index;
         bin_tag <= b_tag;
         for (int l = 0; l < 3; l++) begin
-            logic signed [25:0] full_i;
-            logic signed [25:0] full_q;
-            logic signed [14:0] shifted_i;
-            logic signed [14:0] shifted_q;
+            logic [49:0] product_i;
+            logic [49:0] product_q;
 
-            full_i = (26'(b_i_high[l]) <<< 8) + 26'(b_i_low[l]) + 26'sd1024;
-            full_q = (26'(b_q_high[l]) <<< 8) + 26'(b_q_low[l]) + 26'sd1024;
-            shifted_i = 15'(full_i >>> 11);
-            shifted_q = 15'(full_q >>> 11);
-
-            if (shifted_i > 15'sd2047) begin
-                bin_lanes[24 * l +: 12] <= 12'h7FF;
-            end else if (shifted_i < -15'sd2048) begin
-                bin_lanes[24 * l +: 12] <= 12'h800;
-            end else begin
-                bin_lanes[24 * l +: 12] <= shifted_i[11:0];
-            end
-
-            if (shifted_q > 15'sd2047) begin
-                bin_lanes[24 * l + 12 +: 12] <= 12'h7FF;
-            end else if (shifted_q < -15'sd2048) begin
-                bin_lanes[24 * l + 12 +: 12] <= 12'h800;
-            end else begin
-                bin_lanes[24 * l + 12 +: 12] <= shifted_q[11:0];
-            end
+            product_i = b_product_i[l];
+            product_q = b_product_q[l];
+            bin_lanes[24 * l +: 12] <= round_saturate(product_i[24:0] + product_i[49:25]);
+            bin_lanes[24 * l + 12 +: 12] <= round_saturate(product_q[24:0] + product_q[49:25]);
         end
     end
 

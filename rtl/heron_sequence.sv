@@ -29,6 +29,8 @@ module heron_sequence (
     port_state_t  state;
     logic         request_seen;
     logic [63:0]  merged_word;
+    logic [7:0]   byte_enable;
+    logic [63:0]  write_word;
     logic         port_access;
     logic         port_grant;
     logic         port_macro;
@@ -120,14 +122,15 @@ module heron_sequence (
         end
     end
 
-    // Merge the strobed bytes into the named half
+    // Place the strobes and data on the named half
+    assign byte_enable = request_half ? {request_strobe, 4'b0000} : {4'b0000, request_strobe};
+    assign write_word = {request_write_data, request_write_data};
+
+    // Merge the strobed bytes into the fetched word
     always_ff @(posedge clk) begin
         if (state == MERGE) begin
-            merged_word <= port_word;
-            for (int i = 0; i < 4; i++) begin
-                if (request_strobe[i]) begin
-                    merged_word[32 * request_half + 8 * i +: 8] <= request_write_data[8 * i +: 8];
-                end
+            for (int i = 0; i < 8; i++) begin
+                merged_word[8 * i +: 8] <= byte_enable[i] ? write_word[8 * i +: 8] : port_word[8 * i +: 8];
             end
             if (!request_write) begin
                 ack_read_data <= request_half ? port_word[63:32] : port_word[31:0];

@@ -65,7 +65,9 @@
       "+test=config",
       "+test=gaps",
       "+test=sequence",
-      "+test=registers"
+      "+test=registers",
+      "+test=receiver",
+      "+test=exponents"
     ]
   },
   "spec": "doc/specification.rst",

@@ -218,6 +218,9 @@ These constants let you relate the ports to the status registers.
      - 4
      - From the edge of a segment's last tap-buffer write to the first edge with that segment's first word valid on
        ``m_axis``, when the stream is idle
+   * - ``REFILL_DELAY``
+     - 4
+     - From the edge of a segment's last grid read to the first edge that can take a beat into the bank it frees
    * - Latency
      - at most 64, fixed
      - From the edge of an antenna slot's first grid read to the edge of its last tap-buffer write

@@ -26,12 +26,12 @@ module heron_tap_network (
 
     // Tap storage, a 16-deep shift register per lane and bank. After a frame,
     // stage k of lane l holds the tap of frame cycle 15 - k.
-    logic [15:0][25:0] bank [2][4];
+    logic [1:0][3:0][15:0][25:0] bank;
 
     logic        select_valid;
     logic [2:0]  select_user;
     logic        select_bank;
-    logic [31:0] class_select [4];
+    logic [3:0][31:0] class_select;
     logic [1:0]  select_offset;
     logic [13:0] read_tag;
 
@@ -39,14 +39,14 @@ module heron_tap_network (
     logic [2:0]  next_user;
     logic        next_bank;
     logic [1:0]  next_offset;
-    logic [31:0] class_select_next [4];
+    logic [3:0][31:0] class_select_next;
 
     logic        gather_valid;
     logic [2:0]  gather_user;
     logic [1:0]  gather_offset;
-    logic [25:0] gather_next [4];
-    logic [25:0] gather_class [4];
-    logic [25:0] candidate [4][32];
+    logic [3:0][25:0] gather_next;
+    logic [3:0][25:0] gather_class;
+    logic [3:0][31:0][25:0] candidate;
 
     // Frame boundary and bank toggle
     assign frame_done = tap_valid && tap_index == 4'd15;
@@ -72,11 +72,16 @@ module heron_tap_network (
             .gated_clk (bank_clk[b])
         );
 
-        always_ff @(posedge bank_clk[b]) begin
-            for (int l = 0; l < 4; l++) begin
-                bank[b][l] <= {bank[b][l][14:0], tap_lanes[26 * l +: 26]};
+        // Keep each bank in registers of its own, so that synthesis makes no memory of the two
+        logic [3:0][15:0][25:0] taps;
+
+        for (genvar l = 0; l < 4; l++) begin : g_lane
+            always_ff @(posedge bank_clk[b]) begin
+                taps[l] <= {taps[l][14:0], tap_lanes[26 * l +: 26]};
             end
         end
+
+        assign bank[b] = taps;
     end
 
     // Next window to read, user 0 right after the frame's last cycle
@@ -121,19 +126,15 @@ module heron_tap_network (
     end
 
     // Candidates for each class, bank-major, row r from lane r/4 at frame cycle 4q + r mod 4
-    always_comb begin
-        for (int q = 0; q < 4; q++) begin
-            for (int b = 0; b < 2; b++) begin
-                for (int r = 0; r < 16; r++) begin
-                    candidate[q][16 * b + r] = bank[b][r / 4][15 - (4 * q + r % 4)];
-                end
+    for (genvar q = 0; q < 4; q++) begin : g_class
+        for (genvar b = 0; b < 2; b++) begin : g_bank
+            for (genvar r = 0; r < 16; r++) begin : g_row
+                assign candidate[q][16 * b + r] = bank[b][r / 4][15 - (4 * q + r % 4)];
             end
         end
-    end
 
-    // First mux stage, one tap per class out of both banks
-    always_comb begin
-        for (int q = 0; q < 4; q++) begin
+        // First mux stage, one tap per class out of both banks
+        always_comb begin
             gather_next[q] = '0;
             for (int c = 0; c < 32; c++) begin
                 gather_next[q] = gather_next[q] | ({26{class_select[q][c]}} & candidate[q][c]);
@@ -149,9 +150,7 @@ module heron_tap_network (
         end
         gather_user <= select_user;
         gather_offset <= select_offset;
-        for (int q = 0; q < 4; q++) begin
-            gather_class[q] <= gather_next[q];
-        end
+        gather_class <= gather_next;
     end
 
     // Second mux stage, rotate the classes into window order

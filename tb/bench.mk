@@ -4,7 +4,7 @@ BENCH_BUILD     ?= build/bench
 BENCH_PERIOD_NS ?= 0.889
 BENCH_SEED      ?= 1
 BENCH_JOBS      ?= 4
-BENCH_RUNS      ?= workload reset framing backpressure config gaps sequence registers
+BENCH_RUNS      ?= workload reset framing backpressure config gaps sequence registers receiver exponents
 BENCH_OR_RUN    ?= workload
 BENCH_ICARUS_RUN ?= registers
 

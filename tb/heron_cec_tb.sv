@@ -33,6 +33,7 @@ module heron_cec_tb;
     localparam int SLOT           = 16;
     localparam int SEGMENT        = 1024;
     localparam int STREAM_DELAY   = 4;
+    localparam int REFILL_DELAY   = 4;
     localparam int LATENCY_LIMIT  = 64;
     localparam int SYMBOL_LIMIT   = 35840;
     localparam int ACCESS_BOUND   = 16;
@@ -45,11 +46,13 @@ module heron_cec_tb;
     localparam int MAX_ITEMS      = 3 * 256;
     localparam int MAX_SEGMENTS   = 256;
     localparam int SEQUENCE_WORDS = 512;
+    localparam int KEPT_WORDS     = 1024;
 
     // Score modes
     localparam int SCORE_IGNORE = 0;
     localparam int SCORE_LIST   = 1;
     localparam int SCORE_EITHER = 2;
+    localparam int SCORE_KEEP   = 3;
 
     // Ports
     logic         clk = 1'b1;
@@ -341,6 +344,9 @@ module heron_cec_tb;
     int input_tlast_count = 0;
     int input_tlast_cycle [0:MAX_SEGMENTS-1];
     int beats_accepted = 0;
+    int beat_wait = 0;
+    int resume_count = 0;
+    int resume_cycle [0:MAX_SEGMENTS-1];
 
     // Keep the tready that the last rising edge sampled
     bit input_ready_sampled = 1'b0;
@@ -353,6 +359,13 @@ module heron_cec_tb;
     always @(negedge clk) begin
         if (s_axis_tvalid && input_ready_sampled) begin
             beats_accepted++;
+
+            // Note the edge that takes a beat after s_axis_tready held it back
+            if (beat_wait > 0 && resume_count < MAX_SEGMENTS) begin
+                resume_cycle[resume_count] = cycle;
+                resume_count++;
+            end
+            beat_wait = 0;
             if (s_axis_tlast) begin
                 if (input_tlast_count < MAX_SEGMENTS) begin
                     input_tlast_cycle[input_tlast_count] = cycle;
@@ -369,6 +382,9 @@ module heron_cec_tb;
             end
             stream_next++;
             s_axis_tvalid = 1'b0;
+        end
+        else if (s_axis_tvalid) begin
+            beat_wait++;
         end
 
         // Present the next beat unless one is still waiting
@@ -416,6 +432,7 @@ module heron_cec_tb;
     bit          output_held = 1'b0;
     logic [65:0] output_held_word = '0;
     logic [1:0]  slot_label [0:4*MAX_SEGMENTS*ANTENNAS-1];
+    logic [65:0] kept_words [0:KEPT_WORDS-1];
 
     task automatic restart_output_tracking(input int mode);
         score_mode = mode;
@@ -456,6 +473,12 @@ module heron_cec_tb;
                 else if (slot_label[slot] == 2'b00) begin
                     report_error($sformatf("m_axis word %0d: slot %0d mixes both sequences", score_index, slot));
                 end
+            end
+            score_index++;
+        end
+        else if (score_mode == SCORE_KEEP) begin
+            if (score_index < KEPT_WORDS) begin
+                kept_words[score_index] = word[65:0];
             end
             score_index++;
         end
@@ -1058,11 +1081,19 @@ module heron_cec_tb;
         int          symbol_cycles;
         int          symbol_segments;
         int          late_segments;
+        int          refill;
+        bit          matched;
         logic [31:0] data;
         watchdog_cycles = 150000;
         prepare_case("workload", 1'b0);
         restart_output_tracking(SCORE_LIST);
         stream_beats(0, beat_count);
+
+        // Stage another set without APPLY while symbol 0 runs. The symbol end must not copy it.
+        wait (tuser_words >= 1);
+        write_register(ADDRESS_CONFIG, 32'd5);
+        write_register(ADDRESS_USER0 + 13'h1C, 32'd0);
+        $display("set staged without APPLY at cycle %0d", cycle);
         finish_words(60000);
 
         // Segment starts from the ports
@@ -1092,6 +1123,24 @@ module heron_cec_tb;
         if (late_segments > 1) begin
             report_error($sformatf("%0d segments in all start later than the start rules allow", late_segments));
         end
+
+        // A bank is free once the last slot's reads have passed the grid read and word register (2 cycles), and
+        // s_axis_tready is a register, so a held beat must be taken exactly REFILL_DELAY edges after the last read.
+        for (int r = 0; r < resume_count; r++) begin
+            matched = 1'b0;
+            for (int k = 0; k < output_segments; k++) begin
+                refill = starts[k] + ANTENNAS * SLOT - 1 + REFILL_DELAY;
+                matched = matched || resume_cycle[r] == refill;
+            end
+            if (!matched) begin
+                report_error($sformatf("held beat taken at cycle %0d, not %0d cycles after a segment's last grid read",
+                                       resume_cycle[r], REFILL_DELAY));
+            end
+        end
+        $display("%0d held beats taken after a bank was freed", resume_count);
+        if (resume_count < output_segments - 2) begin
+            report_error($sformatf("input held back %0d times, expected once a segment", resume_count));
+        end
         symbol_cycles = starts[symbol_segments - 1] - starts[0] + SEGMENT;
 
         // Status registers against the ports
@@ -1111,6 +1160,8 @@ module heron_cec_tb;
         check_counts();
         expect_register(ADDRESS_SYMBOLS, 32'd1, "SYMBOLS");
         expect_register(ADDRESS_STATUS, {24'd0, 6'd35, 1'b1, 1'b0}, "STATUS inside symbol 1");
+        expect_register(ADDRESS_CONFIG, 32'd5, "CONFIG staged without APPLY");
+        expect_register(ADDRESS_APPLY, 32'd0, "APPLY never set");
     endtask
 
     function automatic int max_int(input int a, input int b);
@@ -1474,6 +1525,195 @@ module heron_cec_tb;
     endtask
 
     // ------------------------------------------------------------------
+    // Run: slow receiver over full-band segments
+
+    task automatic run_receiver();
+        int segments;
+        int words;
+        watchdog_cycles = 100000;
+        prepare_case("workload", 1'b0);
+        restart_output_tracking(SCORE_LIST);
+
+        // Below 50% ready a bank is still streaming when the next one completes
+        ready_percent = 40;
+        segments = 8;
+        words = segments * words_per_segment;
+        stream_beats(0, segments * SEGMENT_BEATS);
+        wait_stream_done(40000);
+        wait_words(words, 40000);
+        ready_percent = 100;
+        wait_cycles(1200);
+        $display("%0d m_axis words of %0d segments checked at cycle %0d", score_index, segments, cycle);
+        if (score_index != words) begin
+            report_error($sformatf("%0d m_axis words for %0d segments, expected %0d", score_index, segments, words));
+        end
+        read_latency();
+    endtask
+
+    // ------------------------------------------------------------------
+    // Run: quantizer exponents
+
+    localparam int TAP_TARGETS = 32;
+
+    // Tap 0 values at the exponent boundaries of both signs, then a few between them
+    function automatic int tap_target(input int index);
+        case (index)
+            0:  return 63;
+            1:  return 64;
+            2:  return 126;
+            3:  return 127;
+            4:  return 128;
+            5:  return 255;
+            6:  return 256;
+            7:  return 511;
+            8:  return 512;
+            9:  return 1023;
+            10: return 1024;
+            11: return 1524;
+            12: return -64;
+            13: return -65;
+            14: return -128;
+            15: return -129;
+            16: return -256;
+            17: return -257;
+            18: return -512;
+            19: return -513;
+            20: return -1024;
+            21: return -1025;
+            22: return -1524;
+            23: return 40;
+            24: return -40;
+            25: return 100;
+            26: return -100;
+            27: return 300;
+            28: return -300;
+            29: return 700;
+            30: return -700;
+            default: return 1200;
+        endcase
+    endfunction
+
+    // Descramble by the entry 127 + j0, then take tap 0 of 48 equal bins through three divides by 4
+    function automatic int flat_tap(input int amplitude);
+        int descrambled;
+        descrambled = (127 * amplitude + 1024) >>> 11;
+        descrambled = descrambled > 2047 ? 2047 : (descrambled < -2048 ? -2048 : descrambled);
+        return (3 * descrambled + 2) >>> 2;
+    endfunction
+
+    function automatic int window_exponent(input int x);
+        for (int e = 0; e < 8; e++) begin
+            if ((x >>> e) >= -64 && (x >>> e) <= 63) begin
+                return e;
+            end
+        end
+        return 8;
+    endfunction
+
+    function automatic int window_mantissa(input int x, input int e);
+        int m;
+        m = e == 0 ? x : (x + (1 << (e - 1))) >>> e;
+        return m > 63 ? 63 : (m < -64 ? -64 : m);
+    endfunction
+
+    task automatic run_exponents();
+        int          amplitude [0:ANTENNAS-1];
+        int          target [0:ANTENNAS-1];
+        bit          on_q [0:ANTENNAS-1];
+        int          found;
+        int          position;
+        int          component;
+        int          exponent;
+        int          mantissa;
+        int          other;
+        logic [65:0] word;
+        logic [31:0] windows;
+        logic [15:0] bin;
+        watchdog_cycles = 40000;
+
+        // Pick an input amplitude for each target, in I on the first antennas and in Q on the rest
+        for (int a = 0; a < ANTENNAS; a++) begin
+            target[a] = tap_target(a % TAP_TARGETS);
+            on_q[a] = a >= TAP_TARGETS;
+            found = 0;
+            for (int x = -32768; x < 32768 && found == 0; x++) begin
+                if (flat_tap(x) == target[a]) begin
+                    amplitude[a] = x;
+                    found = 1;
+                end
+            end
+            if (found == 0) begin
+                fail($sformatf("no input amplitude gives tap %0d", target[a]));
+            end
+        end
+
+        // Build one segment of equal bins per antenna
+        beat_count = SEGMENT_BEATS;
+        for (int i = 0; i < SEGMENT_BEATS; i++) begin
+            bin = 16'(amplitude[i / 12]);
+            stimulus[i] = '0;
+            for (int j = 0; j < 4; j++) begin
+                stimulus[i][32 * j +: 32] = on_q[i / 12] ? {bin, 16'd0} : {16'd0, bin};
+            end
+            stimulus[i][128] = i == SEGMENT_BEATS - 1;
+            stimulus[i][129] = i == 0;
+        end
+
+        // Sequence entries 127 + j0 for segment 0
+        for (int m = 0; m < 24; m++) begin
+            write_register(ADDRESS_SEQUENCE + 13'(4 * m), 32'h007F_007F);
+        end
+
+        // One-segment symbols, tap 0 at window position u mod 4 of user u
+        write_register(ADDRESS_CONFIG, 32'd1);
+        windows = '0;
+        for (int u = 0; u < 8; u++) begin
+            write_register(ADDRESS_USER0 + 13'(4 * u), 32'h8000_0000 | 32'((64 - u % 4) % 64));
+            if (u < 4) begin
+                windows[8 * u +: 8] = 8'((64 - u % 4) % 64);
+            end
+        end
+        write_register(ADDRESS_APPLY, 32'd1);
+        wait_apply_clear(40);
+        wait_cycles(80);
+        expect_register(ADDRESS_WINDOWS0, windows, "WINDOWS0 for the exponent sweep");
+
+        restart_output_tracking(SCORE_KEEP);
+        stream_beats(0, SEGMENT_BEATS);
+        wait_stream_done(4000);
+        wait_words(8 * ANTENNAS, 4000);
+        wait_cycles(200);
+        $display("%0d m_axis words kept at cycle %0d", score_index, cycle);
+        if (score_index != 8 * ANTENNAS) begin
+            report_error($sformatf("%0d m_axis words for one segment of eight users", score_index));
+        end
+
+        // Check the exponent and the tap 0 mantissas of every word
+        for (int i = 0; i < 8 * ANTENNAS && i < score_index; i++) begin
+            word = kept_words[i];
+            position = (i / ANTENNAS) % 4;
+            component = 2 * position + (on_q[i % ANTENNAS] ? 1 : 0);
+            other = 2 * position + (on_q[i % ANTENNAS] ? 0 : 1);
+            exponent = window_exponent(target[i % ANTENNAS]);
+            mantissa = window_mantissa(target[i % ANTENNAS], exponent);
+            if (word[63:60] !== 4'd0 || int'(word[59:56]) != exponent) begin
+                report_error($sformatf("word %0d (tap %0d at position %0d): exponent field %h, expected %0d", i,
+                                       target[i % ANTENNAS], position, word[63:56], exponent));
+            end
+            if (word[7 * component +: 7] !== 7'(mantissa) || word[7 * other +: 7] !== 7'd0) begin
+                report_error($sformatf("word %0d (tap %0d at position %0d): mantissas %h and %h, expected %h and 00", i,
+                                       target[i % ANTENNAS], position, word[7 * component +: 7], word[7 * other +: 7],
+                                       7'(mantissa)));
+            end
+            if (word[65] !== (i == 0) || word[64] !== (i == 8 * ANTENNAS - 1)) begin
+                report_error($sformatf("word %0d: tuser %b tlast %b", i, word[65], word[64]));
+            end
+        end
+        expect_register(ADDRESS_SYMBOLS, 32'd1, "SYMBOLS after the exponent sweep");
+        read_latency();
+    endtask
+
+    // ------------------------------------------------------------------
     // Run: resets in traffic
 
     task automatic run_reset();
@@ -1648,6 +1888,8 @@ module heron_cec_tb;
         else if (test_name == "registers") run_registers();
         else if (test_name == "reset") run_reset();
         else if (test_name == "gaps") run_gaps();
+        else if (test_name == "receiver") run_receiver();
+        else if (test_name == "exponents") run_exponents();
         else fail($sformatf("unknown test %s", test_name));
         check_errors(test_name);
         $display("BENCH PASS");

@@ -1,0 +1,30 @@
+Runs
+====
+
+One row per run of the layout flow or the sign-off command that decided something. Slack is at SS in mode
+``func`` with 5% derates and the clock uncertainty; WNS and TNS are setup, hold is the worst hold slack. Each run
+has a record in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - First placement
+     - ``66de3d6`` with a local tap-network fix
+     - global placement, pins placed
+     - -323.6
+     - -99.8
+     - -4.2
+     - not read
+     - not run
+     - 28,654 (57% of a 246 x 205 um core)
+     - ``first_placement.rst``

@@ -1,0 +1,75 @@
+# Heron-CEC
+
+Heron-CEC is the uplink SRS channel-estimate compressor of a massive-MIMO fronthaul gateway. It takes comb-2 SRS
+bins of a 64-antenna radio on a 128-bit AXI4-Stream, removes the base sequence, turns each 8-PRB antenna segment
+into 64 delay taps with a four-lane IDFT, cuts a four-tap window for each of up to eight cyclic-shift users, and
+streams the windows in block floating point (7-bit I/Q with a shared exponent) to the beamforming weight engine. A
+tracker moves each user's window to the power peak of the previous symbol. The block, `heron_cec`, is hardened flat
+in ASAP7 at 1.125 GHz (889 ps, SS, 0.63 V, 100 C) with ten SRAM macros.
+
+![Placed layout](runs/heron_cec_placed.png)
+
+## Targets
+
+Figures come from the runs named, at the commit given. A dash means not measured yet.
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Symbol cycles (full band, 35 segments) | at most 35,840 | 35,840 | bench `test=workload` | `5d05c54` |
+| Latency, first grid read to last tap-buffer write | at most 64, fixed | 57, spread 0 | bench `test=workload` | `5d05c54` |
+| Setup slack at SS, placed, 889 ps | within 5% of the period (-44 ps) | pending | placement | |
+| Clock insertion, skew (SS and FF) | 350 ps, 80 ps | - | not routed yet | |
+| SLVT share of cells | at most 25% | - | | |
+| Utilization | 47% | - | | |
+| Static IR drop | 3% per rail | - | | |
+| Central network: setup slack, M2-M7 overflow | positive, zero | - | | |
+| Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | not run on a layout | | |
+
+## Status
+
+The block is not signed off. What is closed and what is open:
+
+- Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`) and the review table
+  (`doc/design_review.rst`); the bit-exact reference model and its vectors; the full RTL with LANES = 4 and all ten
+  macros; the top-level testbench, whose eight runs pass in Verilator and under `signoff run --only
+  lock,design,bench`.
+- Open: placement within 5% of the period, mutants, coverage, the clock tree, routing, GDS, the hand-off views and
+  a whole sign-off run. Every open sign-off item is listed in `signoff/pending`.
+
+## Using the repository
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model's self-checks, checks the committed bench vectors, shows the bench failing against the
+platform's OR-writing SRAM models, runs `signoff run signoff/heron_cec.toml --only lock,design,bench,mutants`,
+takes the flow through global placement with its floorplan, scan and constraint checks, and runs `signoff run
+--early` on the placed database.
+
+| Command | What it does |
+|---|---|
+| `make bench` | the eight testbench runs in Verilator with overwrite SRAM models |
+| `make bench-icarus` | a four-state Icarus run from unknown start states |
+| `make place` | synthesis, floorplan, power grid, scan, placement (in `build/flow`) |
+| `make signoff` | every result from a clean checkout, then the sign-off command |
+
+Make `build/` a link to a cache folder before long runs. Each flow stage is keyed on the content of its inputs.
+
+## Tools
+
+The project needs `signoff` (the sign-off command; only its SIGNOFF PASS signs the block off), OpenROAD and
+OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus
+Verilog, KLayout and Python 3 with NumPy.
+
+## Layout of the repository
+
+| Path | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; SRAMs, clock gates and reset registers behind wrappers |
+| `tb/` | the top-level testbench, overwrite SRAM models and the clock-gate model for the project's own runs |
+| `model/` | the reference model and the generator of `tests/cases/` |
+| `flow/` | ORFS configuration, SDC files by mode, floorplan, power-grid, scan and check scripts |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface and design review |
+| `runs/` | the run table and a record of each run that decided something |

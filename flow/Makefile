@@ -4,10 +4,14 @@ HERON_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW := $(HERON_ROOT)/flow
 WORK ?= $(HERON_ROOT)/build/flow
 NUM_CORES ?= 8
-CELL_AREA ?= 8300
 RTL ?= $(addprefix $(HERON_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(HERON_ROOT)/design.json'))['files']))"))
 
+# Cells and taps. Synthesis gives 81,400 cells of 11,190 um2, placed with scan and repair 12,940 plus 190 of
+# taps. The tree, hold buffers and routing repair add about 15%, which brings utilization to 47% once routed.
+CELL_AREA ?= 15000
+
 RESULTS := $(WORK)/results/asap7/heron_cec/base
+LOGS := $(WORK)/logs/asap7/heron_cec/base
 STAMPS := $(WORK)/stamps
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -19,24 +23,41 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW)/config
 	NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(DONT_USE)' 'HERON_RTL=$(RTL)' HERON_FLOORPLAN=$(WORK)/floorplan
 OPENROAD = openroad -no_init -threads $(NUM_CORES)
 
+# Placement repairs setup at the slow corner alone. From the clock tree on, both sign-off corners are loaded,
+# so that hold is repaired at the fast one.
+ORFS_CORNERS = $(ORFS) 'CORNERS=slow fast'
+
 # Stage keys from the content of each stage's inputs. Later stages call the flow's do- steps, so that the
-# flow's own date checks never rerun an earlier stage.
+# flow's own date checks never rerun an earlier stage. Each stage reads only its own sections of config.mk.
 hash = $(shell cat $(1) | sha256sum | cut -c1-16)
+settings = <(awk 'prev == "" && /^\# / { keep = (substr($$0, 3) ~ /^($(1))/) } { prev = $$0 } keep' $(FLOW)/config.mk)
 SYNTH_SETTINGS := <(grep -E '^export (DESIGN|PLATFORM|VERILOG|SYNTH|ADDITIONAL|CORNER|ASAP7|ADDER|ABC)' $(FLOW)/config.mk)
 SYNTH_KEY := $(call hash,$(RTL) $(SYNTH_SETTINGS) $(FLOW)/constraints/heron_cec_func.sdc)
-FLOORPLAN_KEY := $(call hash,<(echo $(SYNTH_KEY) $(CELL_AREA)) $(FLOW)/config.mk $(FLOW)/scripts/floorplan.py \
+FLOORPLAN_KEY := $(call hash,<(echo $(SYNTH_KEY) $(CELL_AREA)) \
+	$(call settings,Heron-CEC|Sources|Macros|Synthesis|Floorplan|Routing layers) $(FLOW)/scripts/floorplan.py \
 	$(FLOW)/scripts/heron_floorplan.tcl $(FLOW)/scripts/pdn.tcl $(FLOW)/scripts/scan_replace.tcl)
-PLACE_KEY := $(call hash,<(echo $(FLOORPLAN_KEY)) $(FLOW)/scripts/scan_stitch.tcl $(FLOW)/scripts/supply_connect.tcl)
+PLACE_KEY := $(call hash,<(echo $(FLOORPLAN_KEY)) $(call settings,Placement) \
+	$(FLOW)/scripts/scan_stitch.tcl $(FLOW)/scripts/supply_connect.tcl)
+CTS_KEY := $(call hash,<(echo $(PLACE_KEY)) $(call settings,Corners|Clock tree) \
+	$(FLOW)/scripts/cts_prepare.tcl $(FLOW)/scripts/cts_finish.tcl)
+GLOBAL_ROUTE_KEY := $(call hash,<(echo $(CTS_KEY)) $(call settings,Global and detailed routing))
+ROUTE_KEY := $(GLOBAL_ROUTE_KEY)
+FINAL_KEY := $(call hash,<(echo $(ROUTE_KEY)) $(call settings,Final) $(FLOW)/scripts/layer_rc.tcl)
 
-.PHONY: synth floorplan global_place place report check check-selftest keys
+.PHONY: synth floorplan global_place place cts global_route route final report image check check-selftest keys
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 global_place: $(STAMPS)/global_place-$(PLACE_KEY)
 place: $(STAMPS)/place-$(PLACE_KEY)
+cts: $(STAMPS)/cts-$(CTS_KEY)
+global_route: $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
+route: $(STAMPS)/route-$(ROUTE_KEY)
+final: $(STAMPS)/final-$(FINAL_KEY)
 
 keys:
-	@echo "synth $(SYNTH_KEY) floorplan $(FLOORPLAN_KEY) place $(PLACE_KEY)"
+	@echo "synth $(SYNTH_KEY) floorplan $(FLOORPLAN_KEY) place $(PLACE_KEY) cts $(CTS_KEY)" \
+		"route $(ROUTE_KEY) final $(FINAL_KEY)"
 
 $(STAMPS)/synth-$(SYNTH_KEY):
 	@echo "flow: synthesis, key $(SYNTH_KEY)"
@@ -47,7 +68,7 @@ $(STAMPS)/synth-$(SYNTH_KEY):
 
 $(STAMPS)/floorplan-$(FLOORPLAN_KEY): $(STAMPS)/synth-$(SYNTH_KEY)
 	@echo "flow: floorplan, key $(FLOORPLAN_KEY)"
-	rm -f $(STAMPS)/floorplan-* $(STAMPS)/*place-*
+	rm -f $(STAMPS)/{floorplan,global_place,place,cts,global_route,route,final}-*
 	python3 $(FLOW)/scripts/floorplan.py --cell-area $(CELL_AREA) --out $(WORK)/floorplan
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
@@ -55,47 +76,88 @@ $(STAMPS)/floorplan-$(FLOORPLAN_KEY): $(STAMPS)/synth-$(SYNTH_KEY)
 
 $(STAMPS)/global_place-$(PLACE_KEY): $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 	@echo "flow: global placement, key $(PLACE_KEY)"
-	rm -f $(STAMPS)/*place-* $(RESULTS)/3_*
+	rm -f $(STAMPS)/{global_place,place,cts,global_route,route,final}-* $(RESULTS)/{3,4,5,6}_*
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	touch $@
 
+# Repair timing once the cells are legal, and carry the repaired database on as 3_place
 $(STAMPS)/place-$(PLACE_KEY): $(STAMPS)/global_place-$(PLACE_KEY)
-	@echo "flow: detailed placement, key $(PLACE_KEY)"
-	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	@echo "flow: resizing, detailed placement and timing repair, key $(PLACE_KEY)"
+	rm -f $(STAMPS)/{place,cts,global_route,route,final}-*
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
 	touch $@
 
-# Timing, cells by unit and area of the placed stages
+$(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/place-$(PLACE_KEY)
+	@echo "flow: clock tree, key $(CTS_KEY)"
+	rm -f $(STAMPS)/{cts,global_route,route,final}-* $(RESULTS)/{4,5,6}_*
+	$(ORFS_CORNERS) do-4_1_cts do-4_cts
+	touch $@
+
+$(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY): $(STAMPS)/cts-$(CTS_KEY)
+	@echo "flow: global route, key $(GLOBAL_ROUTE_KEY)"
+	rm -f $(STAMPS)/{global_route,route,final}-* $(RESULTS)/{5,6}_*
+	$(ORFS_CORNERS) do-5_1_grt
+	touch $@
+
+$(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
+	@echo "flow: detailed route and fill, key $(ROUTE_KEY)"
+	rm -f $(STAMPS)/{route,final}-* $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/6_*
+	$(ORFS_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
+	@echo "flow: final database and GDS, key $(FINAL_KEY)"
+	rm -f $(STAMPS)/final-* $(RESULTS)/6_*
+	$(ORFS_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
+# Timing, cells by unit, area and utilization of every stage built so far
+REPORT_STAGES := 3_3_place_gp 3_place 4_cts 5_1_grt 5_route 6_final
+
 report: place
-	@for stage in 3_3_place_gp 3_place; do \
+	@for stage in $(REPORT_STAGES); do \
+		[ -f $(RESULTS)/$$stage.odb ] || continue; \
 		echo "report: $$stage"; \
 		HERON_ODB=$(RESULTS)/$$stage.odb HERON_FLOW=$(FLOW) $(OPENROAD) -exit $(FLOW)/scripts/report_stage.tcl \
 			> $(WORK)/$$stage.report 2>&1 || { tail -20 $(WORK)/$$stage.report; exit 1; }; \
-		grep -E "^(report|wns|tns|worst slack|Design area)" $(WORK)/$$stage.report; \
+		grep -E "^report: (setup|hold|area|utilization|cells)" $(WORK)/$$stage.report; \
 	done
 
+# Picture of the placed design
+image: place
+	@echo "image: $(WORK)/heron_cec_placed.png"
+	HERON_ODB=$(RESULTS)/3_place.odb HERON_IMAGE=$(WORK)/heron_cec_placed.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit $(FLOW)/scripts/layout_image.tcl > $(WORK)/image.log 2>&1 \
+		|| { tail -20 $(WORK)/image.log; exit 1; }
+	@test -s $(WORK)/heron_cec_placed.png || { echo "image: no picture written"; exit 1; }
+
 # Placed-design checks for CI
-check: global_place
+CHECK_ODB := $(RESULTS)/3_place.odb
+
+check: place
 	@echo "check: floorplan and scan targets"
 	$(OPENROAD) -python -exit $(FLOW)/scripts/check_floorplan.py \
-		--odb $(RESULTS)/3_3_place_gp.odb --floorplan $(WORK)/floorplan/floorplan.json --config $(FLOW)/config.mk
+		--odb $(CHECK_ODB) --floorplan $(WORK)/floorplan/floorplan.json --config $(FLOW)/config.mk
 	@for mode in func shift; do \
 		echo "check: constraints in mode $$mode"; \
-		HERON_ODB=$(RESULTS)/3_3_place_gp.odb HERON_MODE=$$mode HERON_SDC=$(FLOW)/constraints/heron_cec_$$mode.sdc \
+		HERON_ODB=$(CHECK_ODB) HERON_MODE=$$mode HERON_SDC=$(FLOW)/constraints/heron_cec_$$mode.sdc \
 			$(OPENROAD) -exit $(FLOW)/scripts/check_constraints.tcl || exit 1; \
 	done
 	@echo "check: sign-off early run"
-	cd $(HERON_ROOT) && signoff run signoff/heron_cec.toml --early $(RESULTS)/3_3_place_gp.odb
+	cd $(HERON_ROOT) && signoff run signoff/heron_cec.toml --early $(CHECK_ODB)
 
 # Each check must fail on a damaged copy of the placed design, and for the damage done
-SELFTEST_CASES := rotate_macro:macro.orientation move_pin:pins.s_axis break_chain:scan.c cut_supply:supply.pins
+SELFTEST_CASES := rotate_macro:macro.orientation move_pin:pins.s_axis break_chain:scan.c cut_supply:supply.pins \
+	crowd_core:utilization
 
-check-selftest: global_place
+check-selftest: place
 	@echo "selftest: damaging copies of the placed design"
 	mkdir -p $(WORK)/selftest
 	rm -f $(WORK)/selftest/*
 	@for case in $(SELFTEST_CASES); do \
 		kind=$${case%%:*}; expected=$${case#*:}; \
-		$(OPENROAD) -python -exit $(FLOW)/scripts/damage.py $(RESULTS)/3_3_place_gp.odb $(WORK)/selftest $$kind \
+		$(OPENROAD) -python -exit $(FLOW)/scripts/damage.py $(CHECK_ODB) $(WORK)/selftest $$kind \
 			> $(WORK)/selftest/$$kind.damage.log 2>&1 || { cat $(WORK)/selftest/$$kind.damage.log; exit 1; }; \
 		grep "^damage:" $(WORK)/selftest/$$kind.damage.log; \
 		if $(OPENROAD) -python -exit $(FLOW)/scripts/check_floorplan.py --odb $(WORK)/selftest/$$kind.odb \
@@ -107,7 +169,7 @@ check-selftest: global_place
 	done
 	@echo "selftest: an SDC with a name that matches nothing"
 	sed 's/get_ports scan_en\]/get_ports scan_enable]/' $(FLOW)/constraints/heron_cec_shift.sdc > $(WORK)/selftest/bad_shift.sdc
-	@if HERON_ODB=$(RESULTS)/3_3_place_gp.odb HERON_MODE=shift HERON_SDC=$(WORK)/selftest/bad_shift.sdc \
+	@if HERON_ODB=$(CHECK_ODB) HERON_MODE=shift HERON_SDC=$(WORK)/selftest/bad_shift.sdc \
 		$(OPENROAD) -exit $(FLOW)/scripts/check_constraints.tcl > $(WORK)/selftest/sdc.log 2>&1; then \
 		echo "selftest: the damaged SDC passed, which it must not"; exit 1; \
 	fi

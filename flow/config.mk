@@ -38,16 +38,38 @@ export PDN_TCL = $(HERON_FLOW)/scripts/pdn.tcl
 export POST_FLOORPLAN_TCL = $(HERON_FLOW)/scripts/scan_replace.tcl
 
 # Placement
-export PLACE_DENSITY = 0.60
+# Global placement goes by wirelength alone, and timing is repaired once the cells are legal. Its timing mode
+# ran repair_design over all 84,000 nets at each reweighting, for over ten minutes a time.
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(HERON_FLOW)/scripts/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(HERON_FLOW)/scripts/supply_connect.tcl
 export POST_RESIZE_TCL = $(HERON_FLOW)/scripts/supply_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(HERON_FLOW)/scripts/supply_connect.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(HERON_FLOW)/scripts/supply_connect.tcl
 export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 
 # Routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# Reports
+# Corners from the clock tree on, with the macros' typical view in both
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export HOLD_SLACK_MARGIN = 15
+
+# Clock tree
+export HERON_SDC = $(HERON_FLOW)/constraints/heron_cec_func.sdc
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export HERON_CLOCK_GATE = ICGx4_ASAP7_75t_SL
+export HERON_CLOCK_PAD = BUFx12_ASAP7_75t_SL
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(HERON_FLOW)/scripts/cts_prepare.tcl
+export POST_CTS_TCL = $(HERON_FLOW)/scripts/cts_finish.tcl
+
+# Global and detailed routing
+export POST_GLOBAL_ROUTE_TCL = $(HERON_FLOW)/scripts/supply_connect.tcl
+
+# Final
 export PRE_FINAL_REPORT_TCL = $(HERON_FLOW)/scripts/layer_rc.tcl

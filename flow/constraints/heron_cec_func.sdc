@@ -15,6 +15,10 @@ if { ![info exists ::env(HERON_SCAN_FREE)] } {
     # Hold scan shift off. The layout flow sets HERON_SCAN_FREE to leave scan_en free, so that shift paths
     # get hold repair with the functional clocks.
     set_case_analysis 0 [get_ports scan_en]
+} else {
+    # Leave scan_en out of setup repair in the layout flow. It is static in functional operation, and its
+    # setup is timed against the 5 ns shift clock in mode shift.
+    set_false_path -setup -from [get_ports scan_en]
 }
 
 # Port groups

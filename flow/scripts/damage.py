@@ -58,9 +58,19 @@ def cut_supply(block):
     return "VDD of %s disconnected" % cell.getName()
 
 
+def crowd_core(block):
+    master = block.getDataBase().findMaster("BUFx24_ASAP7_75t_R")
+    core = block.getCoreArea()
+    added = int(0.10 * core.dx() * core.dy() / (master.getWidth() * master.getHeight())) + 1
+    for index in range(added):
+        odb.dbInst_create(block, master, "crowd_%d" % index)
+    return "%d BUFx24 cells added, a tenth of the core area" % added
+
+
 def main():
     source, out, kind = sys.argv[1], sys.argv[2], sys.argv[3]
-    damages = {"rotate_macro": rotate_macro, "move_pin": move_pin, "break_chain": break_chain, "cut_supply": cut_supply}
+    damages = {"rotate_macro": rotate_macro, "move_pin": move_pin, "break_chain": break_chain, "cut_supply": cut_supply,
+               "crowd_core": crowd_core}
     os.makedirs(out, exist_ok=True)
     tech, design, block = load(source)
     what = damages[kind](block)

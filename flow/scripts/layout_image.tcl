@@ -1,0 +1,29 @@
+# Placed layout picture
+
+read_db $::env(HERON_ODB)
+
+# Draw the cells and pins without the supply grid, one colour per unit group
+proc heron_draw { path } {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Instances/Physical/*" visible false
+  gui::set_display_controls "Misc/Instances/Pins" visible false
+  gui::set_display_controls "Misc/Instances/Names" visible true
+  gui::set_display_controls "Shape Types/Pins" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  set group 0
+  foreach units { {u_grid u_ingress} {u_sequence u_descrambler} u_idft u_tap_network u_tracker
+    {u_quantizer u_tap_buffer} {u_control u_regs} } {
+    foreach unit $units {
+      select -type Inst -name "${unit}.*" -highlight $group
+    }
+    puts "image: highlight group $group, $units"
+    incr group
+  }
+  gui::fit
+  save_image -resolution 0.25 $path
+}
+
+puts "image: drawing [llength [[ord::get_db_block] getInsts]] instances"
+gui::show "heron_draw $::env(HERON_IMAGE)" false
+puts "image: $::env(HERON_IMAGE)"

@@ -40,3 +40,39 @@ signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
 ci: model check-cases bench-or signoff-ci check check-selftest
+
+# Clock insertion and skew over every register and macro clock pin, at SS and FF
+CLOCK_TREE_ODB ?= $(RESULTS)/4_cts.odb
+CLOCK_TREE_SPEF ?=
+
+.PHONY: check-clock-tree check-clock-tree-selftest
+
+check-clock-tree:
+	@for corner in SS FF; do \
+		echo "clock tree: checking $(CLOCK_TREE_ODB) at $$corner"; \
+		HERON_CORNER=$$corner HERON_ODB=$(CLOCK_TREE_ODB) HERON_SPEF=$(CLOCK_TREE_SPEF) \
+			HERON_SDC=flow/constraints/heron_cec_func.sdc \
+			$(OPENROAD) -exit flow/scripts/check_clock_tree.tcl 2>&1 | grep -E "^(clock tree|FIGURE|FAIL|PASS)" \
+			| tee build/clock_tree_$$corner.log; \
+		grep -q "^PASS clock tree" build/clock_tree_$$corner.log || exit 1; \
+	done
+
+# A placement without a tree must fail the check
+check-clock-tree-selftest:
+	@echo "clock tree: checking the untreed placement, which must fail"
+	@HERON_CORNER=SS HERON_ODB=$(RESULTS)/3_place.odb HERON_SDC=flow/constraints/heron_cec_func.sdc \
+		$(OPENROAD) -exit flow/scripts/check_clock_tree.tcl 2>&1 | grep -E "^(FAIL|PASS)" > build/clock_tree_selftest.log; \
+	if grep -q "^PASS" build/clock_tree_selftest.log || ! grep -q "^FAIL insertion" build/clock_tree_selftest.log; then \
+		echo "clock tree: the untreed placement did not fail on insertion"; exit 1; \
+	fi; \
+	echo "clock tree: the untreed placement fails, as it must"
+
+# Layout picture for the README, cut down to a small palette image
+runs/heron_cec_placed.png: image
+	convert $(WORK)/heron_cec_placed.png -resize 600x -colors 32 $@
+
+# Every result from the committed files, then the sign-off command and the project's own checks
+.PHONY: signoff
+signoff: final
+	$(MAKE) check-clock-tree CLOCK_TREE_ODB=$(RESULTS)/6_final.odb
+	signoff run $(CONFIG)

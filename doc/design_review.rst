@@ -56,7 +56,7 @@ First review
        gives 340 to 400 ps against the 350 ps limit.
      - serious
      - SLVT trunk, tree buffers and gates, bank gates driving a tree level, a 300 ps budget for the far path.
-     - Clock insertion and skew script on every routed layout, SS and FF
+     - ``flow/scripts/check_clock_tree.tcl`` (``make check-clock-tree``) at SS and FF on each layout with a tree
    * - DR-7
      - The platform's fakeram models OR a write into the old word, so a reused bank returns the OR of two
        segments.

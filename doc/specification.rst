@@ -426,10 +426,11 @@ Floorplan
 ---------
 
 The block is one level. Its outline follows from 47% utilization, counted as standard cells, taps and macros over
-the core area, in a 1.2:1 landscape rectangle. The macros take 15,385 um2 (4 x 2,793 + 6 x 702). The cells are
-estimated at 8,300 um2 (about 11,000 scan flip-flops at 0.36 um2 and 39,000 other cells at 0.11 um2). That gives a
-core of about 50,400 um2, or 246 x 205 um. The first placed area replaces the estimate, and the outline is fixed at
-RTL freeze from the first routed area.
+the core area, in a 1.2:1 landscape rectangle. The macros take 15,385 um2 (4 x 2,793 + 6 x 702). The plan
+estimated the cells at 8,300 um2, for a core of about 246 x 205 um. The first synthesis gave 11,700 um2 and the
+first placement 12,900, so the floorplan script now works from 15,000 um2 of cells, which leaves room for the
+tree, hold buffers and repair: a core of 278.5 x 232.2 um (64,675 um2) in a die of 282.9 x 236.5 um. The outline is
+fixed at RTL freeze from the first routed area.
 
 The floorplan follows the data from west to east:
 
@@ -469,31 +470,48 @@ The flow sets the resistance of M8 and M9 to the extraction rules' 8.4e-3 and 8.
 Size
 ----
 
+The first synthesis replaced the planned size. The table gives the plan's estimate and the count by unit from a
+hierarchical synthesis with the flow's settings (``runs/first_placement.rst``), before the descrambler was
+re-pipelined. That change took the descrambler from about 15,200 to 7,400 cells in its own synthesis.
+
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Estimated cells
+     - Planned cells
+     - First synthesis
    * - Ingress and comb grid
      - 5,000
+     - 11,784
    * - Sequence store and descrambler
      - 6,000
+     - 16,699
    * - IDFT
      - 14,000
+     - 27,246
    * - Tap network
      - 8,000
+     - 10,526
    * - Quantizer and tap buffer
      - 3,000
+     - 4,571
    * - Tracker
      - 5,000
+     - 18,781
    * - Control and registers
      - 3,000
+     - 4,890
    * - Synthesized total
      - 44,000
-   * - Placed, with scan, tree, repair and about 3,000 macro hold buffers
-     - about 53,000
+     - 94,530
+
+The planned size of the block is therefore about 85,000 synthesized cells and about 95,000 placed, with scan,
+tree, repair and hold buffers, in place of 44,000 and 53,000. The estimate missed in three places. Each of the six
+complex twiddle multipliers of the IDFT takes 2,600 to 3,100 cells. ASAP7 has no flip-flop with an enable, so
+every held register (the tracker's 64 sums, the tap network's two banks, the SRAM wrappers' read registers) needs
+a multiplexer per bit. The tracker's register files also need a 16-to-1 read multiplexer per lane. Cell area is
+about 12,900 um2 at placement, against the estimated 8,300, so the core grows to about 64,700 um2.
 
 Placed cells are counted without taps, endcaps, fill and decap. The macros' 50 ps hold time at every corner needs
-about two buffers on each of their 1,508 input pins at FF. The number of IDFT lanes is 4, as the latency bound
-requires. The first synthesis count is recorded against this estimate, and if it is far off, this section is
-corrected with the reason.
+about two buffers on each of their 1,508 input pins at FF. The number of IDFT lanes stays 4, as the latency bound
+requires. The design is built at full size and is neither padded nor cut to reach a count.

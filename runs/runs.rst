@@ -28,3 +28,13 @@ has a record in this folder.
      - not run
      - 28,654 (57% of a 246 x 205 um core)
      - ``first_placement.rst``
+   * - Placement at 889 ps
+     - ``cb66f77``
+     - detailed placement
+     - +7.9
+     - 0
+     - -7.5 (FF, ideal clocks)
+     - not read
+     - not run
+     - 28,516 (44.1% of a 278.5 x 232.2 um core)
+     - ``placement_889.rst``

@@ -15,26 +15,34 @@ Figures come from the runs named, at the commit given. A dash means not measured
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Symbol cycles (full band, 35 segments) | at most 35,840 | 35,840 | bench `test=workload` | `5d05c54` |
-| Latency, first grid read to last tap-buffer write | at most 64, fixed | 57, spread 0 | bench `test=workload` | `5d05c54` |
-| Setup slack at SS, placed, 889 ps | within 5% of the period (-44 ps) | pending | placement | |
-| Clock insertion, skew (SS and FF) | 350 ps, 80 ps | - | not routed yet | |
-| SLVT share of cells | at most 25% | - | | |
-| Utilization | 47% | - | | |
-| Static IR drop | 3% per rail | - | | |
-| Central network: setup slack, M2-M7 overflow | positive, zero | - | | |
-| Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | not run on a layout | | |
+| Symbol cycles (full band, 35 segments) | at most 35,840 | 35,840 | bench `test=workload` | `cb66f77` |
+| Latency, first grid read to last tap-buffer write | at most 64, fixed | 57, spread 0 | bench `test=workload` | `cb66f77` |
+| Setup slack at SS, placed, 889 ps, ideal clocks | within 5% of the period (-44 ps) | +7.9 ps, TNS 0 | `runs/placement_889.rst` | `cb66f77` |
+| Hold at FF, placed, ideal clocks | 0 | -7.5 ps (repaired after the tree) | `runs/placement_889.rst` | `cb66f77` |
+| Utilization (cells, taps, macros over the core) | 47% | 44.1% at placement, 278.5 x 232.2 um core | `runs/placement_889.rst` | `cb66f77` |
+| SLVT share of cells | at most 25% | 10.1% at placement | `runs/placement_889.rst` | `cb66f77` |
+| Placed cells | planned 50,000, corrected to about 95,000 | 83,758 before the tree | `runs/placement_889.rst` | `cb66f77` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff run --only ...,mutants` | `cb66f77` |
+| Coverage (lines, branches) | 90% | passed | `signoff run --only coverage` | `cb66f77` |
+| Clock insertion, skew (SS and FF) | 350 ps, 80 ps | not measured: no clock tree yet | | |
+| Static IR drop | 3% per rail | not measured | | |
+| Central network: setup slack, M2-M7 overflow | positive, zero | not measured: not routed | | |
+| Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | lock, design, bench, mutants and coverage pass; the rest needs a routed database | | |
 
 ## Status
 
-The block is not signed off. What is closed and what is open:
+The block is not signed off. The figures above come from the commits named; `signoff/pending` lists every open
+sign-off item with its reason.
 
 - Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`) and the review table
   (`doc/design_review.rst`); the bit-exact reference model and its vectors; the full RTL with LANES = 4 and all ten
-  macros; the top-level testbench, whose eight runs pass in Verilator and under `signoff run --only
-  lock,design,bench`.
-- Open: placement within 5% of the period, mutants, coverage, the clock tree, routing, GDS, the hand-off views and
-  a whole sign-off run. Every open sign-off item is listed in `signoff/pending`.
+  macros; the top-level testbench, whose ten runs pass in Verilator and under `signoff run --only
+  lock,design,bench,mutants,coverage`; placement at 889 ps with scan flops, clock gates, OCV and uncertainty,
+  within 5% of the period at SS.
+- Open: the clock tree (drafted, not yet closed), routing, GDS, the hand-off views (GDS, LEF, Liberty, netlist,
+  SPEF, SDC), a whole sign-off run, IR drop, the central network's routed figures, the scan shift simulation and
+  RTL freeze. The planned size was corrected from 50,000 to about 95,000 placed cells after the first synthesis
+  (specification, Size).
 
 ## Using the repository
 
@@ -49,7 +57,7 @@ takes the flow through global placement with its floorplan, scan and constraint 
 
 | Command | What it does |
 |---|---|
-| `make bench` | the eight testbench runs in Verilator with overwrite SRAM models |
+| `make bench` | the ten testbench runs in Verilator with overwrite SRAM models |
 | `make bench-icarus` | a four-state Icarus run from unknown start states |
 | `make place` | synthesis, floorplan, power grid, scan, placement (in `build/flow`) |
 | `make signoff` | every result from a clean checkout, then the sign-off command |

@@ -39,7 +39,7 @@ check-cases:
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
-ci: model check-cases bench-or signoff-ci check check-selftest
+ci: model check-cases bench-or signoff-ci check check-selftest check-clock-tree-selftest
 
 # Clock insertion and skew over every register and macro clock pin, at SS and FF
 CLOCK_TREE_ODB ?= $(RESULTS)/4_cts.odb

@@ -52,8 +52,9 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's self-checks, checks the committed bench vectors, shows the bench failing against the
 platform's OR-writing SRAM models, runs `signoff run signoff/heron_cec.toml --only lock,design,bench,mutants`,
-takes the flow through global placement with its floorplan, scan and constraint checks, and runs `signoff run
---early` on the placed database.
+takes the flow through detailed placement with its floorplan, scan and constraint checks (each also shown failing
+on a damaged copy), runs `signoff run --early` on the placed database, and shows the clock-tree check failing on
+the untreed placement.
 
 | Command | What it does |
 |---|---|

@@ -38,3 +38,13 @@ has a record in this folder.
      - not run
      - 28,516 (44.1% of a 278.5 x 232.2 um core)
      - ``placement_889.rst``
+   * - First clock tree
+     - ``6cfc5c7``
+     - clock tree
+     - +1.3
+     - 0
+     - +9.6 (FF)
+     - not read
+     - not run
+     - 29,753 (46.0%)
+     - ``clock_tree_first.rst``

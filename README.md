@@ -24,7 +24,8 @@ Figures come from the runs named, at the commit given. A dash means not measured
 | Placed cells | planned 50,000, corrected to about 95,000 | 83,758 before the tree | `runs/placement_889.rst` | `cb66f77` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff run --only ...,mutants` | `cb66f77` |
 | Coverage (lines, branches) | 90% | passed | `signoff run --only coverage` | `cb66f77` |
-| Clock insertion, skew (SS and FF) | 350 ps, 80 ps | not measured: no clock tree yet | | |
+| Setup and hold after the clock tree, propagated clocks | 0 | WNS +1.3 ps, TNS 0, hold +9.6 ps at FF | `runs/clock_tree_first.rst` | `6cfc5c7` |
+| Clock insertion, skew (SS and FF) | 350 ps, 80 ps | 518.2 ps and 193.6 ps at SS before routing: missed; FF not read | `runs/clock_tree_first.rst` | `6cfc5c7` |
 | Static IR drop | 3% per rail | not measured | | |
 | Central network: setup slack, M2-M7 overflow | positive, zero | not measured: not routed | | |
 | Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | lock, design, bench, mutants and coverage pass; the rest needs a routed database | | |
@@ -39,7 +40,7 @@ sign-off item with its reason.
   macros; the top-level testbench, whose ten runs pass in Verilator and under `signoff run --only
   lock,design,bench,mutants,coverage`; placement at 889 ps with scan flops, clock gates, OCV and uncertainty,
   within 5% of the period at SS.
-- Open: the clock tree (drafted, not yet closed), routing, GDS, the hand-off views (GDS, LEF, Liberty, netlist,
+- Open: the clock tree (built once, missing the insertion and skew limits by 168 ps and 114 ps), routing, GDS, the hand-off views (GDS, LEF, Liberty, netlist,
   SPEF, SDC), a whole sign-off run, IR drop, the central network's routed figures, the scan shift simulation and
   RTL freeze. The planned size was corrected from 50,000 to about 95,000 placed cells after the first synthesis
   (specification, Size).

@@ -13,7 +13,7 @@ include flow/Makefile
 .PHONY: help model cases check-cases signoff-ci signoff-early ci signoff
 
 help:
-	@echo "make ci            CI: model, vectors, sign-off of lock, design, bench and mutants, flow to global placement"
+	@echo "make ci            CI: model, vectors, sign-off of lock, design, bench and mutants, flow to placement"
 	@echo "make bench         the testbench runs in Verilator with overwrite SRAM models"
 	@echo "make place         synthesis, floorplan, scan and placement"
 	@echo "make signoff       every result from a clean checkout, then the sign-off command"

@@ -62,7 +62,8 @@ estimated on M5, over all 16,214 register and macro clock pins of ``clk`` and ``
     FAIL insertion: 518.2 ps over 350.0 ps at SS
     FAIL skew: 193.6 ps over 80.0 ps at SS
 
-With the platform's clock wire figure instead of M5 the same tree read 579.8 ps and 210.0 ps. The tree misses
+At FF the same check read 384.8 ps of insertion (grid macro 2) and 167.5 ps of skew (earliest 217.3 ps). With
+the platform's clock wire figure instead of M5 the SS figures were 579.8 ps and 210.0 ps. The tree misses
 both limits. The earliest sink already arrives at 325 ps, so the stock tree from the southwest pin has no room
 left for the far sinks, and the macros, hung on register leaves after the tree, come last. The skew figure
 includes the 5% early and late derates. This is the case that the review's DR-6 foresaw: the plan's placed trunk
@@ -73,4 +74,4 @@ Next
 ----
 
 Build the placed trunk as the plan says, with clock_tree_synthesis below its taps and the gated nets listed, and
-read the figures again before routing. The FF corner and extracted parasitics are not read yet.
+read the figures again before routing. Extracted parasitics are not read yet.

@@ -48,3 +48,13 @@ has a record in this folder.
      - not run
      - 29,753 (46.0%)
      - ``clock_tree_first.rst``
+   * - First global route
+     - ``6cfc5c7``
+     - global route
+     - +12.0
+     - 0
+     - +10.6 (FF)
+     - 0 on M2 to M7
+     - not run
+     - 29,788 (46.1%)
+     - ``global_route_first.rst``

@@ -25,9 +25,10 @@ Figures come from the runs named, at the commit given. A dash means not measured
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff run --only ...,mutants` | `cb66f77` |
 | Coverage (lines, branches) | 90% | passed | `signoff run --only coverage` | `cb66f77` |
 | Setup and hold after the clock tree, propagated clocks | 0 | WNS +1.3 ps, TNS 0, hold +9.6 ps at FF | `runs/clock_tree_first.rst` | `6cfc5c7` |
-| Clock insertion, skew (SS and FF) | 350 ps, 80 ps | 518.2 ps and 193.6 ps at SS before routing: missed; FF not read | `runs/clock_tree_first.rst` | `6cfc5c7` |
+| Setup and hold at global route, M2-M7 overflow | 0, 0 | WNS +12.0 ps, hold +10.6 ps at FF, overflow 0, 97,285 cells | `runs/global_route_first.rst` | `6cfc5c7` |
+| Clock insertion, skew (SS and FF) | 350 ps, 80 ps | SS 518.2 and 193.6 ps, FF 384.8 and 167.5 ps, before routing: missed | `runs/clock_tree_first.rst` | `6cfc5c7` |
 | Static IR drop | 3% per rail | not measured | | |
-| Central network: setup slack, M2-M7 overflow | positive, zero | not measured: not routed | | |
+| Central network: setup slack, M2-M7 overflow | positive, zero | at least +12.0 ps and 0, read from the whole block at global route; own script not written | `runs/global_route_first.rst` | `6cfc5c7` |
 | Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | lock, design, bench, mutants and coverage pass; the rest needs a routed database | | |
 
 ## Status

@@ -41,10 +41,10 @@ sign-off item with its reason.
   macros; the top-level testbench, whose ten runs pass in Verilator and under `signoff run --only
   lock,design,bench,mutants,coverage`; placement at 889 ps with scan flops, clock gates, OCV and uncertainty,
   within 5% of the period at SS.
-- Open: the clock tree (built once, missing the insertion and skew limits by 168 ps and 114 ps), routing, GDS, the hand-off views (GDS, LEF, Liberty, netlist,
-  SPEF, SDC), a whole sign-off run, IR drop, the central network's routed figures, the scan shift simulation and
-  RTL freeze. The planned size was corrected from 50,000 to about 95,000 placed cells after the first synthesis
-  (specification, Size).
+- Open: the clock tree (built once, missing the insertion and skew limits by 168 ps and 114 ps at SS), detailed
+  routing, GDS, the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), a whole sign-off run, IR drop, the
+  central network's own script, the scan shift simulation and RTL freeze. The planned size was corrected from
+  50,000 to about 95,000 placed cells after the first synthesis (specification, Size).
 
 ## Using the repository
 

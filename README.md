@@ -46,6 +46,21 @@ sign-off item with its reason.
   central network's own script, the scan shift simulation and RTL freeze. The planned size was corrected from
   50,000 to about 95,000 placed cells after the first synthesis (specification, Size).
 
+## Known weaknesses
+
+- The mutant check catches 26 of 30 in the draw over all modules, exactly the bar. Of the four survivors, three
+  only force a clock gate open or delay an internal handshake by a cycle, and one saturates a cycle counter after
+  2^32 cycles; no port shows them. The prover could not judge them, because the twiddle tables read as ROM cells.
+- The bench's clock half-period rounds to whole picoseconds, so it runs at 0.890 ns rather than 0.889 ns.
+- No bench case drives a quantizer exponent of 6 or 7 through the RTL; the 48-bin input keeps taps under about
+  2,200. The model's width check sweeps every 13-bit value.
+- The tracker (18,800 cells) and the IDFT (27,200) are far above the plan's estimates; the tracker's register
+  files pay a multiplexer per bit because ASAP7 has no enable flip-flop.
+- Hold repair after the tree added about 10,000 buffers, mostly on scan links at the 15 ps margin.
+- Utilization is 44.1% at placement and 46.1% at global route against the 47% target; the outline is fixed from
+  the routed area at RTL freeze.
+- The four-state Icarus run (`make bench-icarus`) covers only the register run.
+
 ## Using the repository
 
 The test command, which CI runs through `.ci/run`:

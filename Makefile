@@ -75,4 +75,31 @@ runs/heron_cec_placed.png: image
 .PHONY: signoff
 signoff: final
 	$(MAKE) check-clock-tree CLOCK_TREE_ODB=$(RESULTS)/6_final.odb
+	$(MAKE) check-central-network CENTRAL_ODB=$(RESULTS)/6_final.odb
 	signoff run $(CONFIG)
+
+# Central network: no exception names it, zero overflow on M2 to M7, positive setup slack at SS
+CENTRAL_ODB ?= $(RESULTS)/5_1_grt.odb
+CENTRAL_GRT_LOG ?= $(LOGS)/5_1_grt.log
+CENTRAL_SDCS := flow/constraints/heron_cec_func.sdc flow/constraints/heron_cec_shift.sdc
+
+.PHONY: check-central-network check-central-network-selftest
+
+check-central-network:
+	@HERON_ODB=$(CENTRAL_ODB) HERON_GRT_LOG=$(CENTRAL_GRT_LOG) HERON_SDCS="$(CENTRAL_SDCS)" \
+		$(OPENROAD) -exit flow/scripts/check_central_network.tcl 2>&1 | grep -E "^(central|FIGURE|FAIL|PASS)" \
+		| tee build/central_network.log
+	@grep -q "^PASS central network" build/central_network.log
+
+# An SDC with a false path through the tap network must fail the check
+check-central-network-selftest:
+	@cp flow/constraints/heron_cec_func.sdc build/central_bad.sdc
+	@echo 'set_false_path -through [get_pins u_tap_network.*]' >> build/central_bad.sdc
+	@HERON_ODB=$(CENTRAL_ODB) HERON_GRT_LOG=$(CENTRAL_GRT_LOG) HERON_SDCS="build/central_bad.sdc" \
+		$(OPENROAD) -exit flow/scripts/check_central_network.tcl 2>&1 | grep -E "^(FAIL|PASS)" \
+		> build/central_selftest.log; \
+	if grep -q "^PASS central network" build/central_selftest.log || ! grep -q "^FAIL exception" build/central_selftest.log; then \
+		echo "central network: the damaged SDC was not caught"; exit 1; \
+	fi; \
+	grep "^FAIL exception" build/central_selftest.log; \
+	echo "central network: the damaged SDC fails, as it must"

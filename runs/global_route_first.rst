@@ -48,10 +48,19 @@ The router's congestion report:
      - 46.0%
      - 46.1%
 
-The overflow is zero on every layer, so it is zero over the tap network's area too, and every setup path of the
-block, the tap network's included, has at least 12.0 ps at SS on global-route parasitics. The project's own
-central-network script (slack through ``u_tap_network`` alone, overflow over its area and the exception check on
-the routed database) is not written yet, so these two figures are read from the whole-block reports. The clock
+``flow/scripts/check_central_network.tcl`` (``make check-central-network``) then read the same database. It
+found no exception that names the tap network in either mode's SDC, zero overflow on every layer (so zero over
+the tap network's area), and at SS, with placement parasitics and propagated clocks, +54.5 ps on the worst path
+into or out of the tap network's 3,701 registers:
+
+::
+
+    PASS overflow: 0 on every layer, so 0 over the tap network's area
+    PASS slack: 54.5 ps on the worst path to the tap network, at u_tap_network.class_select[88]$_SDFF_PN0_/D
+    PASS central network
+
+The check fails, as it must, on a copy of the func SDC with a false path through the tap network
+(``make check-central-network-selftest``). It has not yet read extracted parasitics. The clock
 tree still misses its insertion and skew limits. Hold repair at the tree added 10,074 buffers, mostly on scan
 links at the 15 ps margin, which brings the count to 97,285.
 

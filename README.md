@@ -28,7 +28,7 @@ Figures come from the runs named, at the commit given. A dash means not measured
 | Setup and hold at global route, M2-M7 overflow | 0, 0 | WNS +12.0 ps, hold +10.6 ps at FF, overflow 0, 97,285 cells | `runs/global_route_first.rst` | `6cfc5c7` |
 | Clock insertion, skew (SS and FF) | 350 ps, 80 ps | SS 518.2 and 193.6 ps, FF 384.8 and 167.5 ps, before routing: missed | `runs/clock_tree_first.rst` | `6cfc5c7` |
 | Static IR drop | 3% per rail | not measured | | |
-| Central network: setup slack, M2-M7 overflow | positive, zero | at least +12.0 ps and 0, read from the whole block at global route; own script not written | `runs/global_route_first.rst` | `6cfc5c7` |
+| Central network: setup slack, M2-M7 overflow | positive, zero | +54.5 ps and 0 at global route, no exception through it (`make check-central-network`) | `runs/global_route_first.rst` | `6cfc5c7` |
 | Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | lock, design, bench, mutants and coverage pass; the rest needs a routed database | | |
 
 ## Status
@@ -43,7 +43,7 @@ sign-off item with its reason.
   within 5% of the period at SS.
 - Open: the clock tree (built once, missing the insertion and skew limits by 168 ps and 114 ps at SS), detailed
   routing, GDS, the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), a whole sign-off run, IR drop, the
-  central network's own script, the scan shift simulation and RTL freeze. The planned size was corrected from
+  central network on the routed database, the scan shift simulation and RTL freeze. The planned size was corrected from
   50,000 to about 95,000 placed cells after the first synthesis (specification, Size).
 
 ## Known weaknesses

@@ -4,7 +4,8 @@ First global route
 This run took the first clock tree (``clock_tree_first.rst``) through global routing on M2 to M7 with antenna
 checking, with the flow of commit ``6cfc5c7`` (stage key route ``2e45d4caacb59d78``, 8 threads). Setup and hold
 were repaired again on global-route parasitics, with both corners loaded. Detailed routing of the same database was
-started after it and had not finished when this record was written.
+started after it and stopped during pin access, before any routing iteration, when the job that ran it ended. It
+has not been run to completion.
 
 The router's congestion report:
 

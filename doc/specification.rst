@@ -391,7 +391,7 @@ reaches a register behind a closed gate.
      - ``scan_en`` = 1, both clock ports on the 5 ns shift clock
 
 The design has full scan and clock gating. Clock gates sit behind ``heron_clock_gate``, an ICG cell whose test
-enable is ``scan_en``. Gates are placed per unit and per bank (a few dozen in all), not per register, because every
+enable is ``scan_en``. Gates are placed per unit and per bank (15 in the RTL), not per register, because every
 gated branch makes the 80 ps skew limit harder. The flow replaces flip-flops with SDFH scan cells and stitches 16
 chains by placement. Chains never cross clock domains, so the ``axil_clk`` domain has its own chain.
 

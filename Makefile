@@ -39,7 +39,7 @@ check-cases:
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants
 
-ci: model check-cases bench-or signoff-ci check check-selftest check-clock-tree-selftest
+ci: model check-cases bench-or signoff-ci check check-selftest check-clock-tree-selftest scan-sim
 
 # Clock insertion and skew over every register and macro clock pin, at SS and FF
 CLOCK_TREE_ODB ?= $(RESULTS)/4_cts.odb
@@ -103,3 +103,51 @@ check-central-network-selftest:
 	fi; \
 	grep "^FAIL exception" build/central_selftest.log; \
 	echo "central network: the damaged SDC fails, as it must"
+
+# Scan shift simulation through every chain, with cell models read from the flow's Liberty files. Taps, fill and
+# decap have no function and no model, so they are dropped from the netlist.
+SCAN_ODB ?= $(RESULTS)/3_place.odb
+SCAN_BUILD := build/scan
+SCAN_LIBS = $(filter-out %250407.lib.gz,$(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*)))
+SCAN_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-UNOPTFLAT --top-module heron_scan_tb -j $(NUM_CORES)
+
+.PHONY: scan-sim scan-sim-selftest scan-models
+
+# Build the cell models once per checkout; the clock gate comes from the bench's own model
+scan-models: $(SCAN_BUILD)/cells.v
+$(SCAN_BUILD)/cells.v:
+	@mkdir -p $(SCAN_BUILD)
+	@echo "scan: cell models from $(words $(SCAN_LIBS)) Liberty files"
+	yosys -q -p "$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) write_verilog -noattr $@.raw"
+	cp tb/ICGx1_ASAP7_75t_R.v $(SCAN_BUILD)/gates.v
+	sed -e 's/module ICGx1_ASAP7_75t_R/module ICGx4_ASAP7_75t_SL/' tb/ICGx1_ASAP7_75t_R.v >> $(SCAN_BUILD)/gates.v
+	mv $@.raw $@
+
+# Chain lengths as the stitching script reported them
+scan_lengths = $(shell grep -h "scan: chain" $(LOGS)/3_*.log | awk '{gsub(",", "", $$3); gsub(",", "", $$4); printf "+chain%d=%d ", $$3, $$4}')
+
+define scan_run
+	@mkdir -p $(SCAN_BUILD)/$(1)
+	verilator $(SCAN_FLAGS) --Mdir $(SCAN_BUILD)/$(1)/obj $(SCAN_BUILD)/cells.v $(SCAN_BUILD)/gates.v \
+		tb/fakeram7_256x256.v tb/fakeram_256x64.v $(2) tb/heron_scan_tb.sv > $(SCAN_BUILD)/$(1)/build.log 2>&1 \
+		|| { tail -20 $(SCAN_BUILD)/$(1)/build.log; exit 1; }
+	$(SCAN_BUILD)/$(1)/obj/Vheron_scan_tb $(scan_lengths) > $(SCAN_BUILD)/$(1)/run.log 2>&1; true
+	@grep -E "^(scan|SCAN)" $(SCAN_BUILD)/$(1)/run.log
+endef
+
+scan-sim: scan-models
+	@echo "scan: netlist of $(SCAN_ODB)"
+	HERON_ODB=$(SCAN_ODB) HERON_NETLIST=$(SCAN_BUILD)/netlist_layout.v $(OPENROAD) -exit flow/scripts/write_netlist.tcl \
+		> $(SCAN_BUILD)/netlist.log 2>&1
+	grep -vE "^ *(TAPCELL|FILLER|DECAP)" $(SCAN_BUILD)/netlist_layout.v > $(SCAN_BUILD)/netlist.v
+	$(call scan_run,good,$(SCAN_BUILD)/netlist.v)
+	@grep -q "^SCAN PASS" $(SCAN_BUILD)/good/run.log
+
+# A netlist with one scan input tied low must fail
+scan-sim-selftest: scan-sim
+	$(PYTHON) flow/scripts/cut_scan_link.py $(SCAN_BUILD)/netlist.v $(SCAN_BUILD)/broken.v
+	$(call scan_run,broken,$(SCAN_BUILD)/broken.v)
+	@if grep -q "^SCAN PASS" $(SCAN_BUILD)/broken/run.log || ! grep -q "^SCAN FAIL chain" $(SCAN_BUILD)/broken/run.log; then \
+		echo "scan: the broken chain was not caught"; exit 1; \
+	fi
+	@echo "scan: the broken chain fails, as it must"

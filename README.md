@@ -27,6 +27,7 @@ Figures come from the runs named, at the commit given. A dash means not measured
 | Setup and hold after the clock tree, propagated clocks | 0 | WNS +1.3 ps, TNS 0, hold +9.6 ps at FF | `runs/clock_tree_first.rst` | `6cfc5c7` |
 | Setup and hold at global route, M2-M7 overflow | 0, 0 | WNS +12.0 ps, hold +10.6 ps at FF, overflow 0, 97,285 cells | `runs/global_route_first.rst` | `6cfc5c7` |
 | Clock insertion, skew (SS and FF) | 350 ps, 80 ps | SS 518.2 and 193.6 ps, FF 384.8 and 167.5 ps, before routing: missed | `runs/clock_tree_first.rst` | `6cfc5c7` |
+| Scan chains, shift simulation | 16 chains, every flop | 16 chains, 16,194 SDFH flops, all shift at the stitched length | `runs/scan_shift.rst` | `cb66f77` |
 | Static IR drop | 3% per rail | not measured | | |
 | Central network: setup slack, M2-M7 overflow | positive, zero | +54.5 ps and 0 at global route, no exception through it (`make check-central-network`) | `runs/global_route_first.rst` | `6cfc5c7` |
 | Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | lock, design, bench, mutants and coverage pass; the rest needs a routed database | | |
@@ -43,7 +44,7 @@ sign-off item with its reason.
   within 5% of the period at SS.
 - Open: the clock tree (built once, missing the insertion and skew limits by 168 ps and 114 ps at SS), detailed
   routing, GDS, the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), a whole sign-off run, IR drop, the
-  central network on the routed database, the scan shift simulation and RTL freeze. The planned size was corrected from
+  central network and the scan shift simulation on the routed database, and RTL freeze. The planned size was corrected from
   50,000 to about 95,000 placed cells after the first synthesis (specification, Size).
 
 ## Known weaknesses
@@ -71,13 +72,14 @@ It runs the model's self-checks, checks the committed bench vectors, shows the b
 platform's OR-writing SRAM models, runs `signoff run signoff/heron_cec.toml --only lock,design,bench,mutants`,
 takes the flow through detailed placement with its floorplan, scan and constraint checks (each also shown failing
 on a damaged copy), runs `signoff run --early` on the placed database, and shows the clock-tree check failing on
-the untreed placement.
+the untreed placement, and runs the scan shift simulation on the placed netlist.
 
 | Command | What it does |
 |---|---|
 | `make bench` | the ten testbench runs in Verilator with overwrite SRAM models |
 | `make bench-icarus` | a four-state Icarus run from unknown start states |
 | `make place` | synthesis, floorplan, power grid, scan, placement (in `build/flow`) |
+| `make scan-sim` | shift pseudo-random bits through all 16 scan chains of the placed netlist |
 | `make signoff` | every result from a clean checkout, then the sign-off command |
 
 Make `build/` a link to a cache folder before long runs. Each flow stage is keyed on the content of its inputs.

@@ -135,7 +135,7 @@ define scan_run
 	@grep -E "^(scan|SCAN)" $(SCAN_BUILD)/$(1)/run.log
 endef
 
-scan-sim: scan-models
+scan-sim: place scan-models
 	@echo "scan: netlist of $(SCAN_ODB)"
 	HERON_ODB=$(SCAN_ODB) HERON_NETLIST=$(SCAN_BUILD)/netlist_layout.v $(OPENROAD) -exit flow/scripts/write_netlist.tcl \
 		> $(SCAN_BUILD)/netlist.log 2>&1

@@ -6,9 +6,6 @@ WORK ?= $(HERON_ROOT)/build/flow
 NUM_CORES ?= 8
 RTL ?= $(addprefix $(HERON_ROOT)/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(HERON_ROOT)/design.json'))['files']))"))
 
-# Cells and taps. Synthesis gives 81,400 cells of 11,190 um2, placed with scan and repair 12,940 plus 190 of
-# taps. The tree, hold buffers and routing repair add about 15%, which brings utilization to 47% once routed.
-CELL_AREA ?= 15000
 
 RESULTS := $(WORK)/results/asap7/heron_cec/base
 LOGS := $(WORK)/logs/asap7/heron_cec/base
@@ -33,7 +30,7 @@ hash = $(shell cat $(1) | sha256sum | cut -c1-16)
 settings = <(awk 'prev == "" && /^\# / { keep = (substr($$0, 3) ~ /^($(1))/) } { prev = $$0 } keep' $(FLOW)/config.mk)
 SYNTH_SETTINGS := <(grep -E '^export (DESIGN|PLATFORM|VERILOG|SYNTH|ADDITIONAL|CORNER|ASAP7|ADDER|ABC)' $(FLOW)/config.mk)
 SYNTH_KEY := $(call hash,$(RTL) $(SYNTH_SETTINGS) $(FLOW)/constraints/heron_cec_func.sdc)
-FLOORPLAN_KEY := $(call hash,<(echo $(SYNTH_KEY) $(CELL_AREA)) \
+FLOORPLAN_KEY := $(call hash,<(echo $(SYNTH_KEY)) \
 	$(call settings,Heron-CEC|Sources|Macros|Synthesis|Floorplan|Routing layers) $(FLOW)/scripts/floorplan.py \
 	$(FLOW)/scripts/heron_floorplan.tcl $(FLOW)/scripts/pdn.tcl $(FLOW)/scripts/scan_replace.tcl)
 PLACE_KEY := $(call hash,<(echo $(FLOORPLAN_KEY)) $(call settings,Placement) \
@@ -43,6 +40,13 @@ CTS_KEY := $(call hash,<(echo $(PLACE_KEY)) $(call settings,Corners|Clock tree) 
 GLOBAL_ROUTE_KEY := $(call hash,<(echo $(CTS_KEY)) $(call settings,Global and detailed routing))
 ROUTE_KEY := $(GLOBAL_ROUTE_KEY)
 FINAL_KEY := $(call hash,<(echo $(ROUTE_KEY)) $(call settings,Final) $(FLOW)/scripts/layer_rc.tcl)
+
+# A stamp stands only while its stage's database does: a build folder restored in part reruns from the first
+# stage whose result is missing.
+STAGE_RESULTS := synth:1_synth.odb floorplan:2_floorplan.odb global_place:3_3_place_gp.odb place:3_place.odb \
+	cts:4_cts.odb global_route:5_1_grt.odb route:5_route.odb final:6_final.gds
+$(foreach stage,$(STAGE_RESULTS),$(if $(wildcard $(RESULTS)/$(lastword $(subst :, ,$(stage)))),,\
+	$(shell rm -f $(STAMPS)/$(firstword $(subst :, ,$(stage)))-*)))
 
 .PHONY: synth floorplan global_place place cts global_route route final report image check check-selftest keys
 
@@ -69,7 +73,7 @@ $(STAMPS)/synth-$(SYNTH_KEY):
 $(STAMPS)/floorplan-$(FLOORPLAN_KEY): $(STAMPS)/synth-$(SYNTH_KEY)
 	@echo "flow: floorplan, key $(FLOORPLAN_KEY)"
 	rm -f $(STAMPS)/{floorplan,global_place,place,cts,global_route,route,final}-*
-	python3 $(FLOW)/scripts/floorplan.py --cell-area $(CELL_AREA) --out $(WORK)/floorplan
+	python3 $(FLOW)/scripts/floorplan.py --out $(WORK)/floorplan
 	$(ORFS) clean_floorplan
 	$(ORFS) do-floorplan
 	touch $@

@@ -73,3 +73,5 @@ export POST_GLOBAL_ROUTE_TCL = $(HERON_FLOW)/scripts/supply_connect.tcl
 
 # Final
 export PRE_FINAL_REPORT_TCL = $(HERON_FLOW)/scripts/layer_rc.tcl
+# The kit's SRAM macros have no layout; the GDS holds them as empty cells, which sign-off reads as black boxes
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -12,7 +12,9 @@ ROW_HEIGHT = 0.27
 MARGIN = 2.16
 UTILIZATION = 0.47
 ASPECT = 1.2
-CELL_AREA = 8300.0
+# Outline at RTL freeze: the cells and taps of the first routed pass (14,213 um2 of cells and 190 of taps at
+# global route, after which no cell is added), with the macros, at 47% utilization in a 1.2:1 landscape core.
+CELL_AREA = 14403.0
 HALO = 2.0
 GRID_CHANNEL = 25.0
 SEQUENCE_CHANNEL = 20.0

@@ -8,6 +8,7 @@ NUM_CORES ?= 8
 .DEFAULT_GOAL := help
 
 include tb/bench.mk
+include tb/four_state.mk
 include flow/Makefile
 
 .PHONY: help model cases check-cases signoff-ci signoff-early ci signoff
@@ -71,12 +72,77 @@ check-clock-tree-selftest:
 runs/heron_cec_placed.png: image
 	convert $(WORK)/heron_cec_placed.png -resize 600x -colors 32 $@
 
-# Every result from the committed files, then the sign-off command and the project's own checks
-.PHONY: signoff
-signoff: final
-	$(MAKE) check-clock-tree CLOCK_TREE_ODB=$(RESULTS)/6_final.odb
-	$(MAKE) check-central-network CENTRAL_ODB=$(RESULTS)/6_final.odb
-	signoff run $(CONFIG)
+# Hand-off views of the final database. Each Liberty corner is written in a session of its own, since with
+# several corners loaded the fast view takes the slow clock-to-output.
+VIEWS := build/views
+VIEW_CORNERS := SS TT FF
+FINAL_ODB := $(RESULTS)/6_final.odb
+
+.PHONY: views
+views: final
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.gds $(VIEWS)/heron_cec.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/heron_cec.v
+	@for view in lef spef; do \
+		HERON_VIEW=$$view HERON_VIEWS=$(VIEWS) HERON_ODB=$(FINAL_ODB) \
+			$(OPENROAD) -exit flow/scripts/write_views.tcl > $(VIEWS)/$$view.log 2>&1 \
+			|| { tail -20 $(VIEWS)/$$view.log; exit 1; }; \
+		grep "^views:" $(VIEWS)/$$view.log; \
+	done
+	@for mode in func shift; do \
+		HERON_VIEW=sdc HERON_MODE=$$mode HERON_VIEWS=$(VIEWS) HERON_ODB=$(FINAL_ODB) \
+			$(OPENROAD) -exit flow/scripts/write_views.tcl > $(VIEWS)/sdc_$$mode.log 2>&1 \
+			|| { tail -20 $(VIEWS)/sdc_$$mode.log; exit 1; }; \
+		grep "^views:" $(VIEWS)/sdc_$$mode.log; \
+	done
+	grep -v "set_driving_cell" flow/constraints/heron_cec_func.sdc > $(VIEWS)/model.sdc
+	@for corner in $(VIEW_CORNERS); do \
+		HERON_VIEW=liberty HERON_CORNER=$$corner HERON_VIEW_SDC=$(VIEWS)/model.sdc HERON_VIEWS=$(VIEWS) \
+			HERON_ODB=$(FINAL_ODB) $(OPENROAD) -exit flow/scripts/write_views.tcl > $(VIEWS)/liberty_$$corner.log 2>&1 \
+			|| { tail -20 $(VIEWS)/liberty_$$corner.log; exit 1; }; \
+		grep "^views:" $(VIEWS)/liberty_$$corner.log; \
+	done
+	@for file in heron_cec.gds heron_cec.lef heron_cec.v heron_cec.spef heron_cec_func.sdc heron_cec_shift.sdc \
+		$(foreach corner,$(VIEW_CORNERS),heron_cec_$(corner).lib); do \
+		test -s $(VIEWS)/$$file || { echo "views: $$file is missing"; exit 1; }; \
+	done
+	@echo "views: written to $(VIEWS)"
+
+# The project's own checks on the final database, each run to its end so that every miss shows
+FINAL_CHECKS := check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan four-state
+FINAL_SELFTESTS := check-selftest check-clock-tree-selftest check-central-network-selftest four-state-selftest
+
+.PHONY: signoff final-checks check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan
+
+check-final-floorplan: final
+	$(OPENROAD) -python -exit $(FLOW)/scripts/check_floorplan.py \
+		--odb $(FINAL_ODB) --floorplan $(WORK)/floorplan/floorplan.json --config $(FLOW)/config.mk
+
+check-final-clock-tree: views
+	$(MAKE) check-clock-tree CLOCK_TREE_ODB=$(FINAL_ODB) CLOCK_TREE_SPEF=$(VIEWS)/heron_cec.spef
+
+check-final-central-network: final
+	$(MAKE) check-central-network CENTRAL_ODB=$(FINAL_ODB)
+
+check-final-scan: final
+	$(MAKE) scan-sim-selftest SCAN_ODB=$(FINAL_ODB)
+
+final-checks: final
+	@failed=""; \
+	for check in $(FINAL_CHECKS) $(FINAL_SELFTESTS); do \
+		echo "final checks: $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "final checks: FAILED$$failed"; exit 1; fi; \
+	echo "final checks: all passed"
+
+# Every result from the committed files, the hand-off views, the project's own checks and the sign-off command.
+# The sign-off run goes ahead when an own check misses, and make fails at the end if either did.
+signoff: final views
+	@status=0; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	signoff run $(CONFIG) -j $(NUM_CORES) --record || status=1; \
+	exit $$status
 
 # Central network: no exception names it, zero overflow on M2 to M7, positive setup slack at SS
 CENTRAL_ODB ?= $(RESULTS)/5_1_grt.odb

@@ -322,6 +322,10 @@ module heron_tap_buffer (
         fifo_valid <= kept_valid | landing;
         if (reset) begin
             fifo_valid <= '0;
+            for (int i = 0; i < FIFO_DEPTH; i++) begin
+                fifo_last[i] <= 1'b0;
+                fifo_user[i] <= 1'b0;
+            end
         end
     end
 

@@ -428,9 +428,22 @@ Floorplan
 The block is one level. Its outline follows from 47% utilization, counted as standard cells, taps and macros over
 the core area, in a 1.2:1 landscape rectangle. The macros take 15,385 um2 (4 x 2,793 + 6 x 702). The plan
 estimated the cells at 8,300 um2, for a core of about 246 x 205 um. The first synthesis gave 11,700 um2 and the
-first placement 12,900, so the floorplan script now works from 15,000 um2 of cells, which leaves room for the
-tree, hold buffers and repair: a core of 278.5 x 232.2 um (64,675 um2) in a die of 282.9 x 236.5 um. The outline is
-fixed at RTL freeze from the first routed area.
+first placement 12,900. The first routed pass, on a core of 278.5 x 232.2 um, came to 14,213 um2 of cells and
+190 um2 of taps once global routing had repaired it (no cell is added after that step). At RTL freeze the
+floorplan script sizes the outline from those 14,403 um2 with the macros at 47%, as the table shows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline at RTL freeze
+     - Size
+     - Area
+   * - Core
+     - 275.832 x 230.040 um
+     - 63,452 um2
+   * - Die (2.16 um margin on each side)
+     - 280.152 x 234.360 um
+     - 65,656 um2
 
 The floorplan follows the data from west to east:
 

@@ -153,7 +153,7 @@ check: place
 
 # Each check must fail on a damaged copy of the placed design, and for the damage done
 SELFTEST_CASES := rotate_macro:macro.orientation move_pin:pins.s_axis break_chain:scan.c cut_supply:supply.pins \
-	crowd_core:utilization
+	crowd_core:utilization swap_slvt:slvt squash_core:aspect upper_wire:power.layers
 
 check-selftest: place
 	@echo "selftest: damaging copies of the placed design"

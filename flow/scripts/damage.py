@@ -67,10 +67,44 @@ def crowd_core(block):
     return "%d BUFx24 cells added, a tenth of the core area" % added
 
 
+def swap_slvt(block):
+    database = block.getDataBase()
+    swapped = 0
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if not name.endswith(("_R", "_L")) or name.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        master = database.findMaster(name.rsplit("_", 1)[0] + "_SL")
+        if master is not None and inst.swapMaster(master):
+            swapped += 1
+    return "%d cells swapped to SLVT" % swapped
+
+
+def squash_core(block):
+    core = block.getCoreArea()
+    squashed = odb.Rect(core.xMin(), core.yMin(), core.xMax(), core.yMax() - core.dy() // 5)
+    block.setCoreArea(squashed)
+    return "core cut to %.1f x %.1f um" % (squashed.dx() / 1000.0, squashed.dy() / 1000.0)
+
+
+def upper_wire(block):
+    net = block.findBTerm("s_axis_tvalid").getNet()
+    layer = block.getDataBase().getTech().findLayer("M8")
+    core = block.getCoreArea()
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    encoder.newPath(layer, "ROUTED")
+    encoder.addPoint(core.xMin() + 10000, core.yMin() + 10000)
+    encoder.addPoint(core.xMin() + 30000, core.yMin() + 10000)
+    encoder.end()
+    return "a wire of %s drawn on M8" % net.getName()
+
+
 def main():
     source, out, kind = sys.argv[1], sys.argv[2], sys.argv[3]
     damages = {"rotate_macro": rotate_macro, "move_pin": move_pin, "break_chain": break_chain, "cut_supply": cut_supply,
-               "crowd_core": crowd_core}
+               "crowd_core": crowd_core, "swap_slvt": swap_slvt, "squash_core": squash_core, "upper_wire": upper_wire}
     os.makedirs(out, exist_ok=True)
     tech, design, block = load(source)
     what = damages[kind](block)

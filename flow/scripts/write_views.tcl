@@ -1,0 +1,56 @@
+# Hand-off views
+
+set view $::env(HERON_VIEW)
+set out $::env(HERON_VIEWS)
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_db $::env(HERON_ODB)
+puts "views: [llength [[ord::get_db_block] getInsts]] instances from $::env(HERON_ODB)"
+
+# Read one corner's libraries, the flow's LVT, RVT and SLVT files without the later SIMPLE copy of 250407
+proc read_corner { corner } {
+  global platform
+  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*VT_${corner}_nldm_2*.lib*]] {
+    if { ![string match *250407* $lib] } {
+      read_liberty $lib
+    }
+  }
+  foreach macro {fakeram7_256x256 fakeram_256x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+  }
+}
+
+switch $view {
+  lef {
+    # Abstract with the routing layers filled over the block
+    write_abstract_lef -bloat_occupied_layers $out/heron_cec.lef
+  }
+  spef {
+    # Extract with the kit's one set of rules, which serves every corner
+    source $platform/setRC.tcl
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/heron_cec.spef
+  }
+  sdc {
+    # Write a mode's constraints as the timer holds them once the tree is built
+    set mode $::env(HERON_MODE)
+    read_corner SS
+    set ::clock_tree_built 1
+    read_sdc $::env(HERON_FLOW)/constraints/heron_cec_$mode.sdc
+    write_sdc -no_timestamp $out/heron_cec_$mode.sdc
+  }
+  liberty {
+    # Write one corner's timing model from an SDC without driving cells. A driving cell on the clock port is
+    # counted into every arc, so the chip would read hold from the block better than flat timing does.
+    set corner $::env(HERON_CORNER)
+    read_corner $corner
+    read_spef $out/heron_cec.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(HERON_VIEW_SDC)
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name heron_cec_$corner -cell_name heron_cec $out/heron_cec_$corner.lib
+  }
+  default {
+    utl::error FLW 940 "no view named $view"
+  }
+}
+puts "views: $view written to $out"

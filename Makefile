@@ -38,7 +38,7 @@ check-cases:
 
 # Sign-off groups that need only the sources
 signoff-ci:
-	signoff run $(CONFIG) --only lock,design,bench,mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 
 ci: model check-cases bench-or signoff-ci check check-selftest check-clock-tree-selftest scan-sim
 

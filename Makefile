@@ -121,8 +121,8 @@ check-final-floorplan: final
 check-final-clock-tree: views
 	$(MAKE) check-clock-tree CLOCK_TREE_ODB=$(FINAL_ODB) CLOCK_TREE_SPEF=$(VIEWS)/heron_cec.spef
 
-check-final-central-network: final
-	$(MAKE) check-central-network CENTRAL_ODB=$(FINAL_ODB)
+check-final-central-network: views
+	$(MAKE) check-central-network CENTRAL_ODB=$(FINAL_ODB) CENTRAL_SPEF=$(VIEWS)/heron_cec.spef
 
 check-final-scan: final
 	$(MAKE) scan-sim-selftest SCAN_ODB=$(FINAL_ODB)
@@ -147,12 +147,13 @@ signoff: final views
 # Central network: no exception names it, zero overflow on M2 to M7, positive setup slack at SS
 CENTRAL_ODB ?= $(RESULTS)/5_1_grt.odb
 CENTRAL_GRT_LOG ?= $(LOGS)/5_1_grt.log
+CENTRAL_SPEF ?=
 CENTRAL_SDCS := flow/constraints/heron_cec_func.sdc flow/constraints/heron_cec_shift.sdc
 
 .PHONY: check-central-network check-central-network-selftest
 
 check-central-network:
-	@HERON_ODB=$(CENTRAL_ODB) HERON_GRT_LOG=$(CENTRAL_GRT_LOG) HERON_SDCS="$(CENTRAL_SDCS)" \
+	@HERON_ODB=$(CENTRAL_ODB) HERON_GRT_LOG=$(CENTRAL_GRT_LOG) HERON_SDCS="$(CENTRAL_SDCS)" HERON_SPEF=$(CENTRAL_SPEF) \
 		$(OPENROAD) -exit flow/scripts/check_central_network.tcl 2>&1 | grep -E "^(central|FIGURE|FAIL|PASS)" \
 		| tee build/central_network.log
 	@grep -q "^PASS central network" build/central_network.log

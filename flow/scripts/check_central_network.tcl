@@ -45,12 +45,21 @@ foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_2*.lib*]] {
 foreach macro {fakeram7_256x256 fakeram_256x64} {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
+# Port budgets count from the mean clock arrival once the tree is built, which every database here has
+set ::clock_tree_built 1
 read_sdc [lindex [split $::env(HERON_SDCS)] 0]
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
-puts "central network: parasitics estimated from the placement, not extracted"
+
+# Take extracted parasitics where there are some, else estimate them from the placement
+if { [info exists ::env(HERON_SPEF)] && $::env(HERON_SPEF) ne "" } {
+    read_spef $::env(HERON_SPEF)
+    puts "central network: parasitics from $::env(HERON_SPEF)"
+} else {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    puts "central network: parasitics estimated from the placement, not extracted"
+}
 
 # Find the worst setup path into and out of the tap network's registers
 set registers [get_cells -quiet u_tap_network.*]

@@ -72,6 +72,9 @@ check-clock-tree-selftest:
 runs/heron_cec_placed.png: image
 	convert $(WORK)/heron_cec_placed.png -resize 600x -colors 32 $@
 
+runs/heron_cec_routed.png: routed-image
+	convert $(WORK)/heron_cec_routed.png -resize 600x -colors 32 $@
+
 # Hand-off views of the final database. Each Liberty corner is written in a session of its own, since with
 # several corners loaded the fast view takes the slow clock-to-output.
 VIEWS := build/views

@@ -48,7 +48,7 @@ STAGE_RESULTS := synth:1_synth.odb floorplan:2_floorplan.odb global_place:3_3_pl
 $(foreach stage,$(STAGE_RESULTS),$(if $(wildcard $(RESULTS)/$(lastword $(subst :, ,$(stage)))),,\
 	$(shell rm -f $(STAMPS)/$(firstword $(subst :, ,$(stage)))-*)))
 
-.PHONY: synth floorplan global_place place cts global_route route final report image check check-selftest keys
+.PHONY: synth floorplan global_place place cts global_route route final report image routed-image check check-selftest keys
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
@@ -135,6 +135,14 @@ image: place
 		$(OPENROAD) -no_splash -exit $(FLOW)/scripts/layout_image.tcl > $(WORK)/image.log 2>&1 \
 		|| { tail -20 $(WORK)/image.log; exit 1; }
 	@test -s $(WORK)/heron_cec_placed.png || { echo "image: no picture written"; exit 1; }
+
+# Picture of the routed design, signal and clock wires over the cells
+routed-image: final
+	@echo "image: $(WORK)/heron_cec_routed.png"
+	HERON_ODB=$(RESULTS)/6_final.odb HERON_IMAGE=$(WORK)/heron_cec_routed.png HERON_WIRES=1 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit $(FLOW)/scripts/layout_image.tcl > $(WORK)/routed_image.log 2>&1 \
+		|| { tail -20 $(WORK)/routed_image.log; exit 1; }
+	@test -s $(WORK)/heron_cec_routed.png || { echo "image: no picture written"; exit 1; }
 
 # Placed-design checks for CI
 CHECK_ODB := $(RESULTS)/3_place.odb

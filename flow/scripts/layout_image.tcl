@@ -1,4 +1,4 @@
-# Placed layout picture
+# Layout picture
 
 read_db $::env(HERON_ODB)
 
@@ -11,6 +11,12 @@ proc heron_draw { path } {
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  if { [info exists ::env(HERON_WIRES)] } {
+    gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Signal" visible true
+    gui::set_display_controls "Nets/Clock" visible true
+  }
   set group 0
   foreach units { {u_grid u_ingress} {u_sequence u_descrambler} u_idft u_tap_network u_tracker
     {u_quantizer u_tap_buffer} {u_control u_regs} } {

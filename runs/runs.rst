@@ -58,3 +58,33 @@ has a record in this folder.
      - not run
      - 29,788 (46.1%)
      - ``global_route_first.rst``
+   * - Frozen outline, placement
+     - ``298bb88``
+     - detailed placement
+     - +3.6
+     - 0
+     - -5.6 (FF, ideal clocks)
+     - not read
+     - not run
+     - 28,443 (44.8% of a 275.8 x 230.0 um core)
+     - ``freeze_pass.rst``
+   * - Frozen outline, clock tree
+     - ``298bb88``
+     - clock tree
+     - +0.4
+     - 0
+     - +14.3 (FF)
+     - not read
+     - not run
+     - 29,596 (46.6%)
+     - ``freeze_pass.rst``
+   * - Frozen outline, global route
+     - ``298bb88``
+     - global route
+     - +3.2
+     - 0
+     - +11.3 (FF)
+     - 0 on M2 to M7
+     - not run
+     - 29,613 (46.7%)
+     - ``freeze_pass.rst``

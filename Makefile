@@ -40,7 +40,8 @@ check-cases:
 signoff-ci:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage
 
-ci: model check-cases bench-or signoff-ci check check-selftest check-clock-tree-selftest scan-sim
+ci: model check-cases bench-or signoff-ci check check-selftest check-clock-tree-selftest scan-sim four-state \
+	four-state-selftest
 
 # Clock insertion and skew over every register and macro clock pin, at SS and FF
 CLOCK_TREE_ODB ?= $(RESULTS)/4_cts.odb

@@ -11,56 +11,58 @@ in ASAP7 at 1.125 GHz (889 ps, SS, 0.63 V, 100 C) with ten SRAM macros.
 
 ## Targets
 
-Figures come from the runs named, at the commit given. A dash means not measured yet.
+Figures come from the runs named, at the commit given. The layout figures are from the pass on the frozen outline
+(`runs/freeze_pass.rst`), built from a clean checkout of `298bb88`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Symbol cycles (full band, 35 segments) | at most 35,840 | 35,840 | bench `test=workload` | `cb66f77` |
-| Latency, first grid read to last tap-buffer write | at most 64, fixed | 57, spread 0 | bench `test=workload` | `cb66f77` |
-| Setup slack at SS, placed, 889 ps, ideal clocks | within 5% of the period (-44 ps) | +7.9 ps, TNS 0 | `runs/placement_889.rst` | `cb66f77` |
-| Hold at FF, placed, ideal clocks | 0 | -7.5 ps (repaired after the tree) | `runs/placement_889.rst` | `cb66f77` |
-| Utilization (cells, taps, macros over the core) | 47% | 44.1% at placement, 278.5 x 232.2 um core | `runs/placement_889.rst` | `cb66f77` |
-| SLVT share of cells | at most 25% | 10.1% at placement | `runs/placement_889.rst` | `cb66f77` |
-| Placed cells | planned 50,000, corrected to about 95,000 | 83,758 before the tree | `runs/placement_889.rst` | `cb66f77` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff run --only ...,mutants` | `cb66f77` |
-| Coverage (lines, branches) | 90% | passed | `signoff run --only coverage` | `cb66f77` |
-| Setup and hold after the clock tree, propagated clocks | 0 | WNS +1.3 ps, TNS 0, hold +9.6 ps at FF | `runs/clock_tree_first.rst` | `6cfc5c7` |
-| Setup and hold at global route, M2-M7 overflow | 0, 0 | WNS +12.0 ps, hold +10.6 ps at FF, overflow 0, 97,285 cells | `runs/global_route_first.rst` | `6cfc5c7` |
-| Clock insertion, skew (SS and FF) | 350 ps, 80 ps | SS 518.2 and 193.6 ps, FF 384.8 and 167.5 ps, before routing: missed | `runs/clock_tree_first.rst` | `6cfc5c7` |
-| Scan chains, shift simulation | 16 chains, every flop | 16 chains, 16,194 SDFH flops, all shift at the stitched length | `runs/scan_shift.rst` | `cb66f77` |
+| Symbol cycles (full band, 35 segments) | at most 35,840 | 35,840 | bench `test=workload` | `298bb88` |
+| Latency, first grid read to last tap-buffer write | at most 64, fixed | 57, spread 0 | bench `test=workload` | `298bb88` |
+| Setup slack at SS, global route, 889 ps | 0 | +3.2 ps, TNS 0 | `runs/freeze_pass.rst` | `298bb88` |
+| Hold at FF, global route | 0 | +11.3 ps | `runs/freeze_pass.rst` | `298bb88` |
+| Utilization (cells, taps, macros over the core) | 47% | 46.7% at global route, 275.8 x 230.0 um core | `runs/freeze_pass.rst` | `298bb88` |
+| SLVT share of cells | at most 25% | 11.4% at global route | `runs/freeze_pass.rst` | `298bb88` |
+| Placed cells | planned 50,000, corrected to about 95,000 | 95,332 at global route | `runs/freeze_pass.rst` | `298bb88` |
+| Global-route overflow, M2 to M7 | 0 | 0 | `runs/freeze_pass.rst` | `298bb88` |
+| Clock insertion, skew (SS and FF) | 350 ps, 80 ps | SS 464.9 and 159.8 ps, FF 334.9 and 130.1 ps, at global route: missed | `runs/freeze_pass.rst` | `298bb88` |
+| Central network: setup slack, overflow, exceptions | positive, zero, none | +48.5 ps, 0, none, at global route | `runs/freeze_pass.rst` | `298bb88` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run --only ...,mutants` | `298bb88` |
+| Coverage (lines, branches) | 90% | passed | `signoff run --only coverage` | `298bb88` |
+| No control output unknown after reset | none | none on 14 ports over 2,338 edges | `runs/four_state.rst` | `1e0bae4` |
+| Scan chains, shift simulation | 16 chains, every flop | 16 chains, 16,194 SDFH flops shift on the placed netlist | `runs/scan_shift.rst` | `cb66f77` |
 | Static IR drop | 3% per rail | not measured | | |
-| Central network: setup slack, M2-M7 overflow | positive, zero | +54.5 ps and 0 at global route, no exception through it (`make check-central-network`) | `runs/global_route_first.rst` | `6cfc5c7` |
-| Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | lock, design, bench, mutants and coverage pass; the rest needs a routed database | | |
+| Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | lock, design, bench, mutants and coverage pass; the whole run waits for the routed database | | |
 
 ## Status
 
-The block is not signed off. The figures above come from the commits named; `signoff/pending` lists every open
-sign-off item with its reason.
+The block is not signed off. RTL is frozen at `1e0bae4`; from there on an RTL change cites a report, a review or a
+failing test. The outline is frozen at a 275.832 x 230.040 um core (63,452 um2) in a 280.152 x 234.360 um die
+(65,656 um2), sized from the first pass's routed cell area at 47% utilization in a 1.2:1 rectangle.
+`signoff/pending` lists every open sign-off item with its reason.
 
 - Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`) and the review table
   (`doc/design_review.rst`); the bit-exact reference model and its vectors; the full RTL with LANES = 4 and all ten
   macros; the top-level testbench, whose ten runs pass in Verilator and under `signoff run --only
-  lock,design,bench,mutants,coverage`; placement at 889 ps with scan flops, clock gates, OCV and uncertainty,
-  within 5% of the period at SS.
-- Open: the clock tree (built once, missing the insertion and skew limits by 168 ps and 114 ps at SS), detailed
-  routing, GDS, the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), a whole sign-off run, IR drop, the
-  central network and the scan shift simulation on the routed database, and RTL freeze. The planned size was corrected from
-  50,000 to about 95,000 placed cells after the first synthesis (specification, Size).
+  lock,design,bench,mutants,coverage`; the four-state run; scan with 16 chains; placement, clock tree and global
+  route at 889 ps on the frozen outline with setup and hold met and no overflow.
+- Open: the clock tree's insertion and skew (the plan's placed trunk is not in the flow yet); detailed routing,
+  the GDS and the hand-off views of the frozen design; a whole sign-off run; IR drop; the clock-tree,
+  central-network and scan checks on the routed, extracted database.
 
 ## Known weaknesses
 
-- The mutant check catches 26 of 30 in the draw over all modules, exactly the bar. Of the four survivors, three
-  only force a clock gate open or delay an internal handshake by a cycle, and one saturates a cycle counter after
-  2^32 cycles; no port shows them. The prover could not judge them, because the twiddle tables read as ROM cells.
+- Four drawn mutants survive, within the bars. Two force a clock gate open (the grid reader's and the tracker
+  pipeline's) and change only power; the bench may not look inside the design, so no port shows them. One stops
+  the 32-bit symbol timer from saturating, which shows only after 2^32 cycles in one symbol. One moves the sequence
+  store's request capture by a cycle, which no input sequence can observe, since a new request waits for the last
+  acknowledge.
 - The bench's clock half-period rounds to whole picoseconds, so it runs at 0.890 ns rather than 0.889 ns.
 - No bench case drives a quantizer exponent of 6 or 7 through the RTL; the 48-bin input keeps taps under about
   2,200. The model's width check sweeps every 13-bit value.
 - The tracker (18,800 cells) and the IDFT (27,200) are far above the plan's estimates; the tracker's register
   files pay a multiplexer per bit because ASAP7 has no enable flip-flop.
-- Hold repair after the tree added about 10,000 buffers, mostly on scan links at the 15 ps margin.
-- Utilization is 44.1% at placement and 46.1% at global route against the 47% target; the outline is fixed from
-  the routed area at RTL freeze.
-- The four-state Icarus run (`make bench-icarus`) covers only the register run.
+- Hold repair after the tree added about 9,000 buffers, mostly on scan links at the 15 ps margin.
+- The four-state run covers one segment and one user, without backpressure or framing errors, and runs on RTL only.
 
 ## Using the repository
 
@@ -69,18 +71,22 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-checks, checks the committed bench vectors, shows the bench failing against the
-platform's OR-writing SRAM models, runs `signoff run signoff/heron_cec.toml --only lock,design,bench,mutants`,
-takes the flow through detailed placement with its floorplan, scan and constraint checks (each also shown failing
-on a damaged copy), runs `signoff run --early` on the placed database, and shows the clock-tree check failing on
-the untreed placement, and runs the scan shift simulation on the placed netlist.
+platform's OR-writing SRAM models, runs `signoff run signoff/heron_cec.toml --only
+lock,design,bench,mutants,coverage`, takes the flow through detailed placement with its floorplan, scan and
+constraint checks (each also shown failing on a damaged copy), runs `signoff run --early` on the placed database,
+shows the clock-tree check failing on the untreed placement, runs the scan shift simulation on the placed netlist,
+and runs the four-state simulation with its failing copy.
 
 | Command | What it does |
 |---|---|
 | `make bench` | the ten testbench runs in Verilator with overwrite SRAM models |
-| `make bench-icarus` | a four-state Icarus run from unknown start states |
+| `make four-state` | a four-state Icarus run in which no control output may be unknown after reset |
 | `make place` | synthesis, floorplan, power grid, scan, placement (in `build/flow`) |
 | `make scan-sim` | shift pseudo-random bits through all 16 scan chains of the placed netlist |
-| `make signoff` | every result from a clean checkout, then the sign-off command |
+| `make final` | the flow on to detailed routing, fill, the final database and the GDS |
+| `make views` | GDS, LEF, netlist, SPEF, an SDC per mode and a Liberty view per corner in `build/views` |
+| `make final-checks` | the floorplan, clock-tree, central-network, scan and four-state checks on the final database |
+| `make signoff` | every result from a clean checkout, the views, the final checks and the sign-off command |
 
 Make `build/` a link to a cache folder before long runs. Each flow stage is keyed on the content of its inputs.
 

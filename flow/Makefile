@@ -36,7 +36,8 @@ FLOORPLAN_KEY := $(call hash,<(echo $(SYNTH_KEY)) \
 PLACE_KEY := $(call hash,<(echo $(FLOORPLAN_KEY)) $(call settings,Placement) \
 	$(FLOW)/scripts/scan_stitch.tcl $(FLOW)/scripts/supply_connect.tcl)
 CTS_KEY := $(call hash,<(echo $(PLACE_KEY)) $(call settings,Corners|Clock tree) \
-	$(FLOW)/scripts/cts_prepare.tcl $(FLOW)/scripts/cts_finish.tcl)
+	$(FLOW)/scripts/cts_prepare.tcl $(FLOW)/scripts/clock_trunk.tcl $(FLOW)/scripts/clock_balance.tcl \
+	$(FLOW)/scripts/cts_finish.tcl)
 GLOBAL_ROUTE_KEY := $(call hash,<(echo $(CTS_KEY)) $(call settings,Global and detailed routing))
 ROUTE_KEY := $(GLOBAL_ROUTE_KEY)
 FINAL_KEY := $(call hash,<(echo $(ROUTE_KEY)) $(call settings,Final) $(FLOW)/scripts/layer_rc.tcl)

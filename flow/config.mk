@@ -60,10 +60,22 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN = 15
 
 # Clock tree
+# A trunk of BUFx24 runs from the clk pin to the centre of the register mass, one buffer each spacing (um).
+# Each gate and each tap of free registers (a grid of columns and rows) gets a feed buffer at the trunk point
+# nearest it, and the tree builder works below the taps and the gates. Roots that come early get pads of
+# BUFx12, about one step (ps) each, until all are within the tolerance (ps) of the latest.
 export HERON_SDC = $(HERON_FLOW)/constraints/heron_cec_func.sdc
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export HERON_CLOCK_GATE = ICGx4_ASAP7_75t_SL
+export HERON_TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export HERON_TRUNK_SPACING = 120
+export HERON_FEED_BUFFER = BUFx24_ASAP7_75t_SL
+export HERON_CLOCK_TAP_GRID = 3 3
+export HERON_CTS_ARGS = -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
+	-buf_list BUFx12_ASAP7_75t_SL
 export HERON_CLOCK_PAD = BUFx12_ASAP7_75t_SL
+export HERON_PAD_STEP = 22
+export HERON_PAD_TOLERANCE = 12
+export HERON_PAD_ROUNDS = 3
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(HERON_FLOW)/scripts/cts_prepare.tcl
 export POST_CTS_TCL = $(HERON_FLOW)/scripts/cts_finish.tcl

@@ -28,3 +28,6 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 puts "cts: [llength $::heron_macro_clocks] macro clock pins held off the tree"
+
+# Build the trunk, and list the nets for the builder
+source $::env(HERON_FLOW)/scripts/clock_trunk.tcl

@@ -58,3 +58,13 @@ has a record in this folder.
      - not run
      - 29,788 (46.1%)
      - ``global_route_first.rst``
+   * - Clock tree with a placed trunk
+     - ``c7409de``
+     - clock tree
+     - -8.6
+     - -0.2
+     - +11.3 (FF)
+     - not read
+     - not run
+     - 29,326 (46.2%)
+     - ``clock_tree_trunk.rst``

@@ -128,6 +128,50 @@ for { set round 0 } { $round < $::env(HERON_PAD_ROUNDS) } { incr round } {
 }
 puts [format "cts: %d pads below the trunk, roots within %.1f ps of %.1f ps" $pads $::env(HERON_PAD_TOLERANCE) $target]
 
+# Pad the leaves whose registers come early within their root's tree, with the same target. The builder
+# hangs some registers one level above the leaves, some 40 ps before the rest of their root.
+set leaf_pads 0
+for { set round 0 } { $round < $::env(HERON_PAD_ROUNDS) } { incr round } {
+  set padded 0
+  foreach name $::heron_clock_roots {
+    foreach leaf [heron_clock_leaves [[[$block findInst $name] getFirstOutput] getNet]] {
+      set registers {}
+      set total 0.0
+      foreach iterm [$leaf getITerms] {
+        if { [$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"
+          || [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+          continue
+        }
+        lappend registers $iterm
+        set total [expr { $total + [get_property [get_pins [[$iterm getInst] getName]/CLK] arrival_max_rise] }]
+      }
+      set gap [expr { $target - $total / [llength $registers] }]
+      if { $gap <= $::env(HERON_PAD_TOLERANCE) } {
+        continue
+      }
+      lassign [heron_centre $registers] x y
+      set net $leaf
+      for { set pad [expr { int($gap / $::env(HERON_PAD_STEP)) }] } { $pad > 0 } { incr pad -1 } {
+        set net [heron_clock_buffer clock_leaf_pad_$leaf_pads $::env(HERON_CLOCK_PAD) $x $y $net]
+        incr leaf_pads
+      }
+      if { $net ne $leaf } {
+        foreach iterm $registers {
+          $iterm disconnect
+          $iterm connect $net
+        }
+        incr padded
+      }
+    }
+  }
+  puts [format "cts: round %d, %d leaves padded" $round $padded]
+  if { $padded == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts [format "cts: %d pads on early leaves" $leaf_pads]
+
 # Report the tree before repair
 report_clock_skew
 report_worst_slack -max

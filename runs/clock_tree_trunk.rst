@@ -2,8 +2,9 @@ Clock tree with a placed trunk
 ==============================
 
 This run built the clock tree on the placement of the outline commit (stage keys place ``2144153258592b6f``,
-cts ``d1ca09cc1c3be021``, 4 threads), with the flow of commit ``c7409de``. It replaces the stock tree of
-``clock_tree_first.rst``, which the builder grew from the clk pin.
+cts ``32495623dcc25260``, 4 threads), with the flow of commit ``a6b25fc``. It replaces the stock tree of
+``clock_tree_first.rst``, which the builder grew from the clk pin. The same stage without the leaf pads (commit
+``c7409de``, cts ``d1ca09cc1c3be021``) is given beside it.
 
 Tree
 ----
@@ -19,7 +20,8 @@ Tree
 - Balance: each root's mean register arrival at SS, after the tree, is padded with BUFx12 to within 12 ps of the
   latest root's. The latest roots were the two tap-network bank gates (387.6 and 373.4 ps) and the tracker sums
   gate (378.9 ps), the largest gated trees; the earliest were the grid macros (165 to 243 ps) and the west taps.
-  155 pads were added.
+  155 pads were added. Then each leaf net whose registers' mean is more than 12 ps under the same target gets
+  pads in front of its registers: 7 pads, on leaves that the builder had hung a level above the rest.
 
 Variants
 --------
@@ -67,6 +69,11 @@ Each variant was built with ``clock_tree_synthesis`` and the balance step, witho
      - a grid register, an IDFT register
      - The pad target, taken again each round, crept from 386.6 to 396.5 ps; it is now fixed at the first
        measure.
+   * - Target fixed, early leaves padded
+     - 406.9, 87.4
+     - a tap-buffer register, an IDFT register
+     - One leaf was padded; the earliest register of the full stage without leaf pads, hung a level above the
+       leaves of tap 1_1, is no longer the earliest.
 
 Results
 -------
@@ -78,44 +85,53 @@ The full stage, with setup and hold repaired at both corners, against the first 
 
    * - Figure
      - First tree
+     - Trunk, no leaf pads
      - Trunk
    * - Insertion at SS (ps)
      - 518.2 (grid macro 2)
-     - 409.8 (tap-buffer register ``u_tap_buffer.g_macro[2].u_sram.read_data[21]``)
+     - 409.8
+     - 409.8 (``u_tap_buffer.g_macro[2].u_sram.read_data[21]``)
    * - Skew at SS (ps)
      - 193.6
      - 103.4 (earliest 306.4 at ``u_idft.index_delay[0][17]``)
+     - 87.2 (earliest 322.6 at ``u_idft.tag_middle[5]``)
    * - Insertion, skew at FF (ps)
      - 384.8, 167.5
-     - 293.7, 76.4 (latest tap-buffer macro 3, earliest the same IDFT register)
+     - 293.7, 76.4
+     - 293.7, 76.2 (latest tap-buffer macro 3)
    * - WNS, TNS at SS (ps)
      - +1.3, 0
+     - -8.6, -234
      - -8.6, -234 (71 endpoints, all from ``s_axis_tvalid`` and ``m_axis_tready``)
    * - Worst hold (ps)
      - +9.6 at FF
+     - +11.3 at FF
      - +11.3 at FF, +24.2 at SS
    * - Hold buffers
      - about 10,000
      - 1,926
+     - 1,938
    * - Cells
      - 96,812
      - 92,354
+     - 92,367
    * - Cell area (um2), utilization
      - 14,178, 46.0%
-     - 13,752, 46.2% of the 63,452 um2 core
+     - 13,752, 46.2%
+     - 13,754, 46.2% of the 63,452 um2 core
 
-The flow's own repair ended at WNS -0.5 ps and TNS -0.9 ps; ``report_stage.tcl`` sources the SDC again and takes
-the port budgets from the mean arrival of the finished tree, which the hold buffers moved. Every failing endpoint
-is an input port path to an ingress or tap-buffer register whose clock comes earlier than the mean.
+The flow's own repair ended at WNS -0.5 ps and TNS -0.9 ps; ``report_stage.tcl`` reads the SDC again on the
+finished database, with port budgets from its mean clock arrival, and gives -8.6 ps. Every failing endpoint is
+an input port path to an ingress or tap-buffer register whose clock comes earlier than the mean.
 
 The check passes at FF and fails at SS:
 
 ::
 
     clock tree: latest 409.8 ps at u_tap_buffer.g_macro[2].u_sram.read_data[21]$_DFFE_PP_/CLK
-    clock tree: earliest 306.4 ps at u_idft.index_delay[0][17]$_DFF_P_/CLK
+    clock tree: earliest 322.6 ps at u_idft.tag_middle[5]$_DFFE_PP_/CLK
     FAIL insertion: 409.8 ps over 350.0 ps at SS
-    FAIL skew: 103.4 ps over 80.0 ps at SS
+    FAIL skew: 87.2 ps over 80.0 ps at SS
 
 What limits it
 --------------
@@ -125,13 +141,13 @@ What limits it
   estimate cannot cost the trunk on M6 and M7; extracted parasitics after routing would.
 - The largest gated trees. The bank gates of the tap network (1,664 registers each) and the tracker sums gate
   (1,792) need three or four levels below the gate, and set the latest root near 380 ps at SS.
-- Balance by mean. Roots are padded to a mean, so each root's own spread stays, and the 5% derates add about
-  10% of the insertion to the skew at SS (some 40 ps). The earliest registers sit 80 ps under their root's mean.
+- Balance by mean. Roots and leaves are padded to a mean, so each leaf's own spread stays, and the 5% derates
+  add about 10% of the insertion to the skew at SS (some 40 ps). The latest register sits 22 ps over the
+  target, behind three slow stages of tap 2_1's tree.
 
 Next
 ----
 
 Split each large gated net over two clones of its gate, so that the tree below drops a level; move the trunk's
-end towards the late roots in the east, now that the west is fed from the first trunk buffers; pad on the
-earliest register of a root as well as its mean; and read the tree with global-route parasitics, with the trunk
+end towards the late roots in the east, now that the west is fed from the first trunk buffers; and read the tree with global-route parasitics, with the trunk
 nets on M6 and M7.

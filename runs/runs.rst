@@ -59,7 +59,7 @@ has a record in this folder.
      - 29,788 (46.1%)
      - ``global_route_first.rst``
    * - Clock tree with a placed trunk
-     - ``c7409de``
+     - ``a6b25fc``
      - clock tree
      - -8.6
      - -0.2

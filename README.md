@@ -24,9 +24,9 @@ Figures come from the runs named, at the commit given. A dash means not measured
 | Placed cells | planned 50,000, corrected to about 95,000 | 83,758 before the tree | `runs/placement_889.rst` | `cb66f77` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff run --only ...,mutants` | `cb66f77` |
 | Coverage (lines, branches) | 90% | passed | `signoff run --only coverage` | `cb66f77` |
-| Setup and hold after the clock tree, propagated clocks | 0 | WNS -8.6 ps, TNS -234 ps (71 input-port paths), hold +11.3 ps at FF | `runs/clock_tree_trunk.rst` | `c7409de` |
+| Setup and hold after the clock tree, propagated clocks | 0 | WNS -8.6 ps, TNS -234 ps (71 input-port paths), hold +11.3 ps at FF | `runs/clock_tree_trunk.rst` | `a6b25fc` |
 | Setup and hold at global route, M2-M7 overflow | 0, 0 | WNS +12.0 ps, hold +10.6 ps at FF, overflow 0, 97,285 cells | `runs/global_route_first.rst` | `6cfc5c7` |
-| Clock insertion, skew (SS and FF) | 350 ps, 80 ps | SS 409.8 and 103.4 ps (missed), FF 293.7 and 76.4 ps (met), before routing | `runs/clock_tree_trunk.rst` | `c7409de` |
+| Clock insertion, skew (SS and FF) | 350 ps, 80 ps | SS 409.8 and 87.2 ps (missed), FF 293.7 and 76.2 ps (met), before routing | `runs/clock_tree_trunk.rst` | `a6b25fc` |
 | Scan chains, shift simulation | 16 chains, every flop | 16 chains, 16,194 SDFH flops, all shift at the stitched length | `runs/scan_shift.rst` | `cb66f77` |
 | Static IR drop | 3% per rail | not measured | | |
 | Central network: setup slack, M2-M7 overflow | positive, zero | +54.5 ps and 0 at global route, no exception through it (`make check-central-network`) | `runs/global_route_first.rst` | `6cfc5c7` |
@@ -42,7 +42,7 @@ sign-off item with its reason.
   macros; the top-level testbench, whose ten runs pass in Verilator and under `signoff run --only
   lock,design,bench,mutants,coverage`; placement at 889 ps with scan flops, clock gates, OCV and uncertainty,
   within 5% of the period at SS.
-- Open: the clock tree (a placed trunk, missing the insertion and skew limits by 60 ps and 23 ps at SS), detailed
+- Open: the clock tree (a placed trunk, missing the insertion and skew limits by 60 ps and 7 ps at SS), detailed
   routing, GDS, the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC), a whole sign-off run, IR drop, the
   central network and the scan shift simulation on the routed database, and RTL freeze. The planned size was corrected from
   50,000 to about 95,000 placed cells after the first synthesis (specification, Size).
@@ -58,7 +58,7 @@ sign-off item with its reason.
 - The tracker (18,800 cells) and the IDFT (27,200) are far above the plan's estimates; the tracker's register
   files pay a multiplexer per bit because ASAP7 has no enable flip-flop.
 - Hold repair after the first tree added about 10,000 buffers, mostly on scan links at the 15 ps margin; after
-  the trunk it added 1,926.
+  the trunk it added 1,938.
 - Utilization is 44.1% at placement and 46.1% at global route against the 47% target; the outline is fixed from
   the routed area at RTL freeze.
 - The four-state Icarus run (`make bench-icarus`) covers only the register run.

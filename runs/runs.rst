@@ -88,3 +88,13 @@ has a record in this folder.
      - not run
      - 29,613 (46.7%)
      - ``freeze_pass.rst``
+   * - Clock tree with a placed trunk
+     - ``a6b25fc``
+     - clock tree
+     - -8.6
+     - -0.2
+     - +11.3 (FF)
+     - not read
+     - not run
+     - 29,326 (46.2%)
+     - ``clock_tree_trunk.rst``

@@ -30,6 +30,7 @@ Figures come from the runs named, at the commit given. The layout figures are fr
 | Coverage (lines, branches) | 90% | passed | `signoff run --only coverage` | `298bb88` |
 | No control output unknown after reset | none | none on 14 ports over 2,338 edges | `runs/four_state.rst` | `1e0bae4` |
 | Scan chains, shift simulation | 16 chains, every flop | 16 chains, 16,194 SDFH flops shift on the placed netlist | `runs/scan_shift.rst` | `cb66f77` |
+| Clock insertion, skew with the placed trunk (SS and FF) | 350 ps, 80 ps | SS 409.8 and 87.2 ps (missed), FF 293.7 and 76.2 ps (met), at the clock-tree stage; setup -8.6 ps on 71 port paths there | `runs/clock_tree_trunk.rst` | `a6b25fc` |
 | Static IR drop | 3% per rail | not measured | | |
 | Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | lock, design, bench, mutants and coverage pass; the whole run waits for the routed database | | |
 
@@ -45,9 +46,11 @@ failing test. The outline is frozen at a 275.832 x 230.040 um core (63,452 um2) 
   macros; the top-level testbench, whose ten runs pass in Verilator and under `signoff run --only
   lock,design,bench,mutants,coverage`; the four-state run; scan with 16 chains; placement, clock tree and global
   route at 889 ps on the frozen outline with setup and hold met and no overflow.
-- Open: the clock tree's insertion and skew (the plan's placed trunk is not in the flow yet); detailed routing,
-  the GDS and the hand-off views of the frozen design; a whole sign-off run; IR drop; the clock-tree,
-  central-network and scan checks on the routed, extracted database.
+- Open: the clock tree's insertion and skew. The flow now builds the plan's placed trunk (`runs/clock_tree_trunk.rst`),
+  which meets both limits at FF and misses them at SS by 60 ps and 7 ps at the clock-tree stage; the routed pass of
+  `298bb88` was built with the tree builder's own tree, before the trunk. Also open: detailed routing, the GDS and
+  the hand-off views of the frozen design; a whole sign-off run; IR drop; the clock-tree, central-network and scan
+  checks on the routed, extracted database.
 
 ## Known weaknesses
 

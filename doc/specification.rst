@@ -528,3 +528,11 @@ about 12,900 um2 at placement, against the estimated 8,300, so the core grows to
 Placed cells are counted without taps, endcaps, fill and decap. The macros' 50 ps hold time at every corner needs
 about two buffers on each of their 1,508 input pins at FF. The number of IDFT lanes stays 4, as the latency bound
 requires. The design is built at full size and is neither padded nor cut to reach a count.
+
+RTL freeze
+----------
+
+The RTL and the outline are frozen. The last RTL change before freeze cleared the output FIFO's ``last`` and
+``user`` bits at reset, because the four-state run showed ``m_axis_tlast`` and ``m_axis_tuser`` unknown after
+reset. Global route on the frozen outline gives 95,332 cells at 46.7% utilization. From freeze on, every RTL
+change cites the report, review case or failing test that calls for it.

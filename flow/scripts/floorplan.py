@@ -20,6 +20,10 @@ GRID_CHANNEL = 25.0
 SEQUENCE_CHANNEL = 20.0
 CLOCK_CORNER = 10.0
 
+# Stacked macros stand apart. Abutted, the upper macro's lowest M4 pin sits closer to the lower macro's
+# obstruction than M4 spacing allows, which left three routing markers.
+STACK_GAP = 4.0
+
 # place_macro snaps a macro's y to the M4 track pitch, so slots are planned on it
 TRACK_Y = 0.048
 
@@ -68,13 +72,13 @@ def plan(platform, cell_area=CELL_AREA):
 
     # Stack the sequence store at mid-height, pins toward the grid
     sequence_x = snap_up(east_of_pair + SEQUENCE_CHANNEL, SITE_WIDTH)
-    for slot, y in enumerate((middle - sram_height, middle)):
+    for slot, y in enumerate((middle - sram_height - STACK_GAP / 2, middle + STACK_GAP / 2)):
         macros.append({"unit": "u_sequence", "master": SRAM_MASTER, "slot": slot,
                        "x": sequence_x, "y": y, "orientation": "R0"})
 
     # Stack the tap buffer on the east edge with a gap at mid-height
     buffer_x = snap_down(right - sram_width, SITE_WIDTH)
-    buffer_rows = (bottom, bottom + sram_height, top - 2 * sram_height, top - sram_height)
+    buffer_rows = (bottom, bottom + sram_height + STACK_GAP, top - 2 * sram_height - STACK_GAP, top - sram_height)
     for slot, y in enumerate(buffer_rows):
         macros.append({"unit": "u_tap_buffer", "master": SRAM_MASTER, "slot": slot,
                        "x": buffer_x, "y": y, "orientation": "R0"})
@@ -86,8 +90,8 @@ def plan(platform, cell_area=CELL_AREA):
         macro["width"], macro["height"] = size
 
     # Pin regions on the die edges
-    gap_low = bottom + 2 * sram_height
-    gap_high = top - 2 * sram_height
+    gap_low = bottom + 2 * sram_height + STACK_GAP
+    gap_high = top - 2 * sram_height - STACK_GAP
     stream_low = round(gap_low + 4.0, 3)
     stream_high = round(gap_high - 4.0, 3)
     south_low = round(sequence_x, 3)

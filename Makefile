@@ -141,11 +141,13 @@ final-checks: final
 	echo "final checks: all passed"
 
 # Every result from the committed files, the hand-off views, the project's own checks and the sign-off command.
-# The sign-off run goes ahead when an own check misses, and make fails at the end if either did.
+# The checks run beside the sign-off run, each on NUM_CORES, and make fails at the end if either missed.
 signoff: final views
 	@status=0; \
-	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory final-checks > build/final_checks.log 2>&1 & checks=$$!; \
 	signoff run $(CONFIG) -j $(NUM_CORES) --record || status=1; \
+	wait $$checks || status=1; \
+	grep -E "^(final checks|check|clock tree|central|scan|four-state|FAIL|PASS|FIGURE|SCAN|FOUR-STATE)" build/final_checks.log; \
 	exit $$status
 
 # Central network: no exception names it, zero overflow on M2 to M7, positive setup slack at SS

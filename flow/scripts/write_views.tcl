@@ -25,7 +25,8 @@ switch $view {
     write_abstract_lef -bloat_occupied_layers $out/heron_cec.lef
   }
   spef {
-    # Extract with the kit's one set of rules, which serves every corner
+    # Extract with the kit's one set of rules, which serves every corner. The timer's units come from Liberty.
+    read_corner SS
     source $platform/setRC.tcl
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/heron_cec.spef

@@ -36,7 +36,7 @@ switch $view {
     set mode $::env(HERON_MODE)
     read_corner SS
     set ::clock_tree_built 1
-    read_sdc $::env(HERON_FLOW)/constraints/heron_cec_$mode.sdc
+    read_sdc flow/constraints/heron_cec_$mode.sdc
     write_sdc -no_timestamp $out/heron_cec_$mode.sdc
   }
   liberty {

@@ -50,14 +50,16 @@ CLOCK_TREE_SPEF ?=
 .PHONY: check-clock-tree check-clock-tree-selftest
 
 check-clock-tree:
-	@for corner in SS FF; do \
+	@failed=""; \
+	for corner in SS FF; do \
 		echo "clock tree: checking $(CLOCK_TREE_ODB) at $$corner"; \
 		HERON_CORNER=$$corner HERON_ODB=$(CLOCK_TREE_ODB) HERON_SPEF=$(CLOCK_TREE_SPEF) \
 			HERON_SDC=flow/constraints/heron_cec_func.sdc \
 			$(OPENROAD) -exit flow/scripts/check_clock_tree.tcl 2>&1 | grep -E "^(clock tree|FIGURE|FAIL|PASS)" \
 			| tee build/clock_tree_$$corner.log; \
-		grep -q "^PASS clock tree" build/clock_tree_$$corner.log || exit 1; \
-	done
+		grep -q "^PASS clock tree" build/clock_tree_$$corner.log || failed="$$failed $$corner"; \
+	done; \
+	[ -z "$$failed" ] || { echo "clock tree: FAILED at$$failed"; exit 1; }
 
 # A placement without a tree must fail the check
 check-clock-tree-selftest:

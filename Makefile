@@ -80,13 +80,13 @@ runs/heron_cec_routed.png: routed-image
 # several corners loaded the fast view takes the slow clock-to-output.
 VIEWS := build/views
 VIEW_CORNERS := SS TT FF
-FINAL_ODB := $(RESULTS)/6_final.odb
+FINAL_ODB := $(ECO_RESULTS)/6_final.odb
 
 .PHONY: views
-views: final
+views: eco
 	@mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.gds $(VIEWS)/heron_cec.gds
-	cp $(RESULTS)/6_final.v $(VIEWS)/heron_cec.v
+	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/heron_cec.gds
+	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/heron_cec.v
 	@for view in lef spef; do \
 		HERON_VIEW=$$view HERON_VIEWS=$(VIEWS) HERON_ODB=$(FINAL_ODB) \
 			$(OPENROAD) -exit flow/scripts/write_views.tcl > $(VIEWS)/$$view.log 2>&1 \
@@ -118,7 +118,7 @@ FINAL_SELFTESTS := check-selftest check-clock-tree-selftest check-central-networ
 
 .PHONY: signoff final-checks check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan
 
-check-final-floorplan: final
+check-final-floorplan: eco
 	$(OPENROAD) -python -exit $(FLOW)/scripts/check_floorplan.py \
 		--odb $(FINAL_ODB) --floorplan $(WORK)/floorplan/floorplan.json --config $(FLOW)/config.mk
 
@@ -128,10 +128,10 @@ check-final-clock-tree: views
 check-final-central-network: views
 	$(MAKE) check-central-network CENTRAL_ODB=$(FINAL_ODB) CENTRAL_SPEF=$(VIEWS)/heron_cec.spef
 
-check-final-scan: final
+check-final-scan: eco
 	$(MAKE) scan-sim-selftest SCAN_ODB=$(FINAL_ODB)
 
-final-checks: final
+final-checks: eco
 	@failed=""; \
 	for check in $(FINAL_CHECKS) $(FINAL_SELFTESTS); do \
 		echo "final checks: $$check"; \
@@ -140,9 +140,10 @@ final-checks: final
 	if [ -n "$$failed" ]; then echo "final checks: FAILED$$failed"; exit 1; fi; \
 	echo "final checks: all passed"
 
-# Every result from the committed files, the hand-off views, the project's own checks and the sign-off command.
+# Every result from the committed files, the ECO, the hand-off views, the project's own checks and the sign-off
+# command.
 # The checks run beside the sign-off run, each on NUM_CORES, and make fails at the end if either missed.
-signoff: final views
+signoff: eco views
 	@status=0; \
 	$(MAKE) --no-print-directory final-checks > build/final_checks.log 2>&1 & checks=$$!; \
 	signoff run $(CONFIG) -j $(NUM_CORES) --record || status=1; \

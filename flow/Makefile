@@ -41,14 +41,16 @@ GLOBAL_ROUTE_KEY := $(call hash,<(echo $(CTS_KEY)) $(call settings,Global and de
 ROUTE_KEY := $(GLOBAL_ROUTE_KEY)
 FINAL_KEY := $(call hash,<(echo $(ROUTE_KEY)) $(call settings,Final) $(FLOW)/scripts/layer_rc.tcl)
 
+ECO_KEY := $(call hash,<(echo $(FINAL_KEY)) $(call settings,ECO) $(FLOW)/scripts/eco.tcl)
+
 # A stamp stands only while its stage's database does: a build folder restored in part reruns from the first
 # stage whose result is missing.
 STAGE_RESULTS := synth:1_synth.odb floorplan:2_floorplan.odb global_place:3_3_place_gp.odb place:3_place.odb \
-	cts:4_cts.odb global_route:5_1_grt.odb route:5_route.odb final:6_final.gds
+	cts:4_cts.odb global_route:5_1_grt.odb route:5_route.odb final:6_final.gds eco:../eco/6_final.gds
 $(foreach stage,$(STAGE_RESULTS),$(if $(wildcard $(RESULTS)/$(lastword $(subst :, ,$(stage)))),,\
 	$(shell rm -f $(STAMPS)/$(firstword $(subst :, ,$(stage)))-*)))
 
-.PHONY: synth floorplan global_place place cts global_route route final report image routed-image check check-selftest keys
+.PHONY: synth floorplan global_place place cts global_route route final eco report image routed-image check check-selftest keys
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
@@ -58,10 +60,11 @@ cts: $(STAMPS)/cts-$(CTS_KEY)
 global_route: $(STAMPS)/global_route-$(GLOBAL_ROUTE_KEY)
 route: $(STAMPS)/route-$(ROUTE_KEY)
 final: $(STAMPS)/final-$(FINAL_KEY)
+eco: $(STAMPS)/eco-$(ECO_KEY)
 
 keys:
 	@echo "synth $(SYNTH_KEY) floorplan $(FLOORPLAN_KEY) place $(PLACE_KEY) cts $(CTS_KEY)" \
-		"route $(ROUTE_KEY) final $(FINAL_KEY)"
+		"route $(ROUTE_KEY) final $(FINAL_KEY) eco $(ECO_KEY)"
 
 $(STAMPS)/synth-$(SYNTH_KEY):
 	@echo "flow: synthesis, key $(SYNTH_KEY)"
@@ -116,6 +119,27 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	$(ORFS_CORNERS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	touch $@
 
+# Repair the routed database in a flow variant of its own, which the flow then fills, reports and streams
+ECO_RESULTS := $(WORK)/results/asap7/heron_cec/eco
+ECO_LOGS := $(WORK)/logs/asap7/heron_cec/eco
+ECO_REPORTS := $(WORK)/reports/asap7/heron_cec/eco
+config_value = $(shell awk '$$1 == "export" && $$2 == "$(1)" { print $$4 }' $(FLOW)/config.mk)
+
+$(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/final-$(FINAL_KEY)
+	@echo "flow: ECO on the routed database, key $(ECO_KEY)"
+	rm -f $(STAMPS)/eco-*
+	rm -rf $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+	HERON_ECO_IN=$(RESULTS)/6_final.odb HERON_ECO_OUT=$(ECO_RESULTS)/5_route.odb HERON_SDC=$(FLOW)/constraints/heron_cec_func.sdc \
+		HERON_ECO_SPEF=$(ECO_RESULTS)/eco.spef HERON_ECO_DRC=$(ECO_REPORTS)/5_route_drc.rpt \
+		HERON_ECO_SLEW_LIMIT=$(call config_value,HERON_ECO_SLEW_LIMIT) \
+		HERON_ECO_HOLD_MARGIN=$(call config_value,HERON_ECO_HOLD_MARGIN) \
+		$(OPENROAD) -exit $(FLOW)/scripts/eco.tcl > $(ECO_LOGS)/5_4_eco.log 2>&1 || { tail -20 $(ECO_LOGS)/5_4_eco.log; exit 1; }
+	grep "^eco:" $(ECO_LOGS)/5_4_eco.log
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ORFS_CORNERS) FLOW_VARIANT=eco do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	touch $@
+
 # Timing, cells by unit, area and utilization of every stage built so far
 REPORT_STAGES := 3_3_place_gp 3_place 4_cts 5_1_grt 5_route 6_final
 
@@ -137,9 +161,9 @@ image: place
 	@test -s $(WORK)/heron_cec_placed.png || { echo "image: no picture written"; exit 1; }
 
 # Picture of the routed design, signal and clock wires over the cells
-routed-image: final
+routed-image: eco
 	@echo "image: $(WORK)/heron_cec_routed.png"
-	HERON_ODB=$(RESULTS)/6_final.odb HERON_IMAGE=$(WORK)/heron_cec_routed.png HERON_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	HERON_ODB=$(ECO_RESULTS)/6_final.odb HERON_IMAGE=$(WORK)/heron_cec_routed.png HERON_WIRES=1 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit $(FLOW)/scripts/layout_image.tcl > $(WORK)/routed_image.log 2>&1 \
 		|| { tail -20 $(WORK)/routed_image.log; exit 1; }
 	@test -s $(WORK)/heron_cec_routed.png || { echo "image: no picture written"; exit 1; }

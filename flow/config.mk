@@ -71,6 +71,12 @@ export POST_CTS_TCL = $(HERON_FLOW)/scripts/cts_finish.tcl
 # Global and detailed routing
 export POST_GLOBAL_ROUTE_TCL = $(HERON_FLOW)/scripts/supply_connect.tcl
 
+# ECO
+# The routed database is repaired from its extracted wires: drivers upsized until no slew at SS is within 30 ps
+# of Liberty's 320 ps, and hold repaired to a margin (ps) at both corners.
+export HERON_ECO_SLEW_LIMIT = 290
+export HERON_ECO_HOLD_MARGIN = 5
+
 # Final
 export PRE_FINAL_REPORT_TCL = $(HERON_FLOW)/scripts/layer_rc.tcl
 # The kit's SRAM macros have no layout; the GDS holds them as empty cells, which sign-off reads as black boxes

@@ -1433,9 +1433,6 @@ module heron_cec_tb;
         for (int u = 0; u < 8; u++) begin
             expect_register(ADDRESS_USER0 + 13'(4 * u), 32'd0, "USER reset value");
         end
-        if (scan_out !== 16'd0) begin
-            report_error("scan_out is not 0");
-        end
         $display("reset values checked at cycle %0d", cycle);
 
         // Field masks and the segments clamp

@@ -231,7 +231,7 @@ Registers
 ---------
 
 The registers sit at 0x0000 to 0x0FFF and the sequence store at 0x1000 to 0x1FFF. Every register is 32 bits wide
-and word aligned. Bits not listed read as zero and ignore writes. A write takes the bytes whose ``wstrb`` bit is
+and word aligned, so address bits [1:0] are ignored. Bits not listed read as zero and ignore writes. A write takes the bytes whose ``wstrb`` bit is
 set.
 
 .. list-table::

@@ -29,3 +29,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; in the RTL scan_out is tied low and scan_in is unread"
+
+# AXI4-Lite addresses are word addresses
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "every register is a 32-bit word, so the two byte-offset bits of each address are ignored, as the interface states"

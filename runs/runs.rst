@@ -98,3 +98,13 @@ has a record in this folder.
      - not run
      - 29,326 (46.2%)
      - ``clock_tree_trunk.rst``
+   * - Frozen outline, routed and signed off
+     - ``298bb88`` (sign-off ``248793f``)
+     - final database, GDS, whole sign-off run
+     - +8.4 (extracted)
+     - 0
+     - -6.4 (FF, one endpoint)
+     - 0 on M2 to M7
+     - 0 beyond stock; 3 router markers
+     - 29,613 (46.7%)
+     - ``freeze_pass.rst``

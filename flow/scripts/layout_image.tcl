@@ -13,6 +13,7 @@ proc heron_draw { path } {
   gui::set_display_controls "Misc/Scale bar" visible true
   if { [info exists ::env(HERON_WIRES)] } {
     gui::set_display_controls "Layers/*" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
     gui::set_display_controls "Nets/*" visible false
     gui::set_display_controls "Nets/Signal" visible true
     gui::set_display_controls "Nets/Clock" visible true

@@ -7,50 +7,56 @@ streams the windows in block floating point (7-bit I/Q with a shared exponent) t
 tracker moves each user's window to the power peak of the previous symbol. The block, `heron_cec`, is hardened flat
 in ASAP7 at 1.125 GHz (889 ps, SS, 0.63 V, 100 C) with ten SRAM macros.
 
-![Placed layout](runs/heron_cec_placed.png)
+![Routed layout](runs/heron_cec_routed.png)
 
 ## Targets
 
-Figures come from the runs named, at the commit given. The layout figures are from the pass on the frozen outline
-(`runs/freeze_pass.rst`), built from a clean checkout of `298bb88`.
+Layout and sign-off figures come from the pass on the frozen outline (`runs/freeze_pass.rst`): the layout was
+built from a clean checkout of `298bb88` with `make final`, and the same checkout at `248793f`, which changes no
+stage key, ran `make signoff` (views, the project's checks and the whole `signoff run`, recorded in
+`runs/signoff.csv`).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Symbol cycles (full band, 35 segments) | at most 35,840 | 35,840 | bench `test=workload` | `298bb88` |
-| Latency, first grid read to last tap-buffer write | at most 64, fixed | 57, spread 0 | bench `test=workload` | `298bb88` |
-| Setup slack at SS, global route, 889 ps | 0 | +3.2 ps, TNS 0 | `runs/freeze_pass.rst` | `298bb88` |
-| Hold at FF, global route | 0 | +11.3 ps | `runs/freeze_pass.rst` | `298bb88` |
-| Utilization (cells, taps, macros over the core) | 47% | 46.7% at global route, 275.8 x 230.0 um core | `runs/freeze_pass.rst` | `298bb88` |
-| SLVT share of cells | at most 25% | 11.4% at global route | `runs/freeze_pass.rst` | `298bb88` |
-| Placed cells | planned 50,000, corrected to about 95,000 | 95,332 at global route | `runs/freeze_pass.rst` | `298bb88` |
-| Global-route overflow, M2 to M7 | 0 | 0 | `runs/freeze_pass.rst` | `298bb88` |
-| Clock insertion, skew (SS and FF) | 350 ps, 80 ps | SS 464.9 and 159.8 ps, FF 334.9 and 130.1 ps, at global route: missed | `runs/freeze_pass.rst` | `298bb88` |
-| Central network: setup slack, overflow, exceptions | positive, zero, none | +48.5 ps, 0, none, at global route | `runs/freeze_pass.rst` | `298bb88` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run --only ...,mutants` | `298bb88` |
-| Coverage (lines, branches) | 90% | passed | `signoff run --only coverage` | `298bb88` |
-| No control output unknown after reset | none | none on 14 ports over 2,338 edges | `runs/four_state.rst` | `1e0bae4` |
-| Scan chains, shift simulation | 16 chains, every flop | 16 chains, 16,194 SDFH flops shift on the placed netlist | `runs/scan_shift.rst` | `cb66f77` |
-| Clock insertion, skew with the placed trunk (SS and FF) | 350 ps, 80 ps | SS 409.8 and 87.2 ps (missed), FF 293.7 and 76.2 ps (met), at the clock-tree stage; setup -8.6 ps on 71 port paths there | `runs/clock_tree_trunk.rst` | `a6b25fc` |
-| Static IR drop | 3% per rail | not measured | | |
-| Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | lock, design, bench, mutants and coverage pass; the whole run waits for the routed database | | |
+| Symbol cycles (full band, 35 segments) | at most 35,840 | 35,840 | `signoff run`, bench | `248793f` |
+| Latency, first grid read to last tap-buffer write | at most 64, fixed | 57, spread 0 | `signoff run`, bench | `248793f` |
+| Setup slack, extracted, 5% OCV | 0 | +8.4 ps at SS (func), +142.6 ps at TT, +214.1 ps at FF | `signoff run` | `298bb88` |
+| Hold slack, extracted, 5% OCV | 0 | -6.4 ps at FF on one scan-in path, -6.0 ps in shift: missed | `signoff run` | `298bb88` |
+| Slew at SS | 320 ps | 72 pins over, worst 418.5 ps: missed | `signoff run` | `298bb88` |
+| Utilization (cells, taps, macros over the core) | 47% | 46.7%, 275.8 x 230.0 um core | `signoff run`, `make final-checks` | `298bb88` |
+| SLVT share of cells | at most 25% | 11.4% | `make final-checks` | `298bb88` |
+| Placed cells | planned 50,000, corrected to about 95,000 | 95,332 | `signoff run` | `298bb88` |
+| Routing, M2 to M7 | no marker, open or short | 3 M4 spacing markers at stacked SRAMs, 0 opens, 0 shorts: missed | `signoff run` | `298bb88` |
+| DRC, LVS | no class beyond a stock block's | DRC 0, LVS clean (SRAMs as black boxes) | `signoff run` | `298bb88` |
+| Static IR drop | 3% per rail | 0.53% on VSS, 0.35% on VDD, fed at the M9 pins | `signoff run` | `298bb88` |
+| Power, workload at TT | | 109.8 mW (51.1 mW in the SRAMs, from their typical views) | `signoff run` | `298bb88` |
+| Clock insertion, skew over every register and macro clock pin | 350 ps, 80 ps | SS 417.6 and 157.0 ps, FF 302.0 and 127.2 ps: missed | `make final-checks` | `298bb88` |
+| Clock tree with the placed trunk, clock-tree stage | 350 ps, 80 ps | SS 409.8 and 87.2 ps (missed), FF 293.7 and 76.2 ps (met) | `runs/clock_tree_trunk.rst` | `a6b25fc` |
+| Central network: setup slack, overflow, exceptions | positive, zero, none | +52.3 ps extracted, 0, none | `make final-checks` | `298bb88` |
+| Scan shift, final netlist | 16 chains, every flop | 16 chains, 16,194 SDFH flops, all at their stitched length | `make final-checks` | `298bb88` |
+| No control output unknown after reset | none | none on 14 ports over 2,338 edges | `make final-checks` | `248793f` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run` | `248793f` |
+| Coverage (lines, branches) | 90% | 92.7%, 92.7% | `signoff run` | `248793f` |
+| Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | SIGNOFF FAIL: gatesim, rtl, structure, routing, slack and electrical miss (`signoff/pending`); the other groups pass | `signoff run` | `248793f` |
 
 ## Status
 
 The block is not signed off. RTL is frozen at `1e0bae4`; from there on an RTL change cites a report, a review or a
 failing test. The outline is frozen at a 275.832 x 230.040 um core (63,452 um2) in a 280.152 x 234.360 um die
 (65,656 um2), sized from the first pass's routed cell area at 47% utilization in a 1.2:1 rectangle.
-`signoff/pending` lists every open sign-off item with its reason.
+`signoff/pending` lists every open sign-off item with its figure.
 
-- Closed: the specification (`doc/specification.rst`), the interface (`doc/interface.rst`) and the review table
-  (`doc/design_review.rst`); the bit-exact reference model and its vectors; the full RTL with LANES = 4 and all ten
-  macros; the top-level testbench, whose ten runs pass in Verilator and under `signoff run --only
-  lock,design,bench,mutants,coverage`; the four-state run; scan with 16 chains; placement, clock tree and global
-  route at 889 ps on the frozen outline with setup and hold met and no overflow.
-- Open: the clock tree's insertion and skew. The flow now builds the plan's placed trunk (`runs/clock_tree_trunk.rst`),
-  which meets both limits at FF and misses them at SS by 60 ps and 7 ps at the clock-tree stage; the routed pass of
-  `298bb88` was built with the tree builder's own tree, before the trunk. Also open: detailed routing, the GDS and
-  the hand-off views of the frozen design; a whole sign-off run; IR drop; the clock-tree, central-network and scan
-  checks on the routed, extracted database.
+- Closed: the specification, interface and review table; the bit-exact model and its vectors; the full RTL with
+  LANES = 4 and all ten macros; the testbench; the four-state run; scan with 16 chains; the layout of the frozen
+  design to GDS, with hand-off views (`make views`: GDS, LEF, netlist, SPEF, an SDC per mode, Liberty at SS, TT
+  and FF); one whole sign-off run, in which lock, design, bench, coverage, mutants, size, equiv, crossings,
+  placement, macros, grid, antenna, power, IR drop, DRC, LVS, corners, parasitics, clocks, sdc, constrained,
+  exceptions and goals pass.
+- Open: the misses in the table and in `signoff/pending`. The fixes so far are committed but not yet built into
+  a signed-off database: the placed clock trunk (`a6b25fc`), stacked SRAMs 4 um apart (`db7d903`), the bench's
+  scan_out check (`46d7cf7`), the unread address bits listed (`def3da2`), and the routed-database ECO stage for
+  slew and hold (`flow/scripts/eco.tcl`). `make signoff` at the head of main rebuilds from the clock tree on,
+  since the trunk and the floorplan change their stages' keys.
 
 ## Known weaknesses
 
@@ -66,6 +72,13 @@ failing test. The outline is frozen at a 275.832 x 230.040 um core (63,452 um2) 
   files pay a multiplexer per bit because ASAP7 has no enable flip-flop.
 - Hold repair after the tree added about 9,000 buffers, mostly on scan links at the 15 ps margin.
 - The four-state run covers one segment and one user, without backpressure or framing errors, and runs on RTL only.
+  Its testbench repeats the main bench's port list and AXI4-Lite tasks.
+- The SRAMs have typical timing and power views only, and no layout: paths and power through them are estimates,
+  and routing, DRC and LVS read them as black boxes.
+- The flow's repair at global route passed 72 slews and one hold path that the extracted wires show; the ECO stage
+  exists for those, and its result is not through sign-off yet.
+- Detailed routing of the flat block takes about 2.5 hours at 8 threads and 40 GB, and a whole sign-off run about
+  75 minutes.
 
 ## Using the repository
 
@@ -87,6 +100,7 @@ and runs the four-state simulation with its failing copy.
 | `make place` | synthesis, floorplan, power grid, scan, placement (in `build/flow`) |
 | `make scan-sim` | shift pseudo-random bits through all 16 scan chains of the placed netlist |
 | `make final` | the flow on to detailed routing, fill, the final database and the GDS |
+| `make eco` | the routed-database ECO (slew and hold from extracted wires), then fill, final database and GDS |
 | `make views` | GDS, LEF, netlist, SPEF, an SDC per mode and a Liberty view per corner in `build/views` |
 | `make final-checks` | the floorplan, clock-tree, central-network, scan and four-state checks on the final database |
 | `make signoff` | every result from a clean checkout, the views, the final checks and the sign-off command |

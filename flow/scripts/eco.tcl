@@ -127,8 +127,10 @@ foreach net [dict values $touched] {
 puts "eco: [dict size $touched] nets to route again"
 
 # Route the opened nets, then fill the rows again
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M2-M7
 global_route -allow_congestion
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $::env(HERON_ECO_DRC) -verbose 1
+detailed_route -output_drc $::env(HERON_ECO_DRC) -verbose 1
 set fills {}
 foreach vt {L R SL} {
   foreach base {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -82,13 +82,13 @@ runs/heron_cec_routed.png: routed-image
 # several corners loaded the fast view takes the slow clock-to-output.
 VIEWS := build/views
 VIEW_CORNERS := SS TT FF
-FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+FINAL_ODB := $(RESULTS)/6_final.odb
 
 .PHONY: views
-views: eco
+views: final
 	@mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/heron_cec.gds
-	cp $(ECO_RESULTS)/6_final.v $(VIEWS)/heron_cec.v
+	cp $(RESULTS)/6_final.gds $(VIEWS)/heron_cec.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/heron_cec.v
 	@for view in lef spef; do \
 		HERON_VIEW=$$view HERON_VIEWS=$(VIEWS) HERON_ODB=$(FINAL_ODB) \
 			$(OPENROAD) -exit flow/scripts/write_views.tcl > $(VIEWS)/$$view.log 2>&1 \
@@ -120,7 +120,7 @@ FINAL_SELFTESTS := check-selftest check-clock-tree-selftest check-central-networ
 
 .PHONY: signoff final-checks check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan
 
-check-final-floorplan: eco
+check-final-floorplan: final
 	$(OPENROAD) -python -exit $(FLOW)/scripts/check_floorplan.py \
 		--odb $(FINAL_ODB) --floorplan $(WORK)/floorplan/floorplan.json --config $(FLOW)/config.mk
 
@@ -130,10 +130,10 @@ check-final-clock-tree: views
 check-final-central-network: views
 	$(MAKE) check-central-network CENTRAL_ODB=$(FINAL_ODB) CENTRAL_SPEF=$(VIEWS)/heron_cec.spef
 
-check-final-scan: eco
+check-final-scan: final
 	$(MAKE) scan-sim-selftest SCAN_ODB=$(FINAL_ODB)
 
-final-checks: eco
+final-checks: final
 	@failed=""; \
 	for check in $(FINAL_CHECKS) $(FINAL_SELFTESTS); do \
 		echo "final checks: $$check"; \
@@ -142,10 +142,10 @@ final-checks: eco
 	if [ -n "$$failed" ]; then echo "final checks: FAILED$$failed"; exit 1; fi; \
 	echo "final checks: all passed"
 
-# Every result from the committed files, the ECO, the hand-off views, the project's own checks and the sign-off
-# command.
+# Every result from the committed files, the hand-off views, the project's own checks and the sign-off command.
+# The ECO stage does not route yet, so this reads the final database of the flow.
 # The checks run beside the sign-off run, each on NUM_CORES, and make fails at the end if either missed.
-signoff: eco views
+signoff: final views
 	@status=0; \
 	$(MAKE) --no-print-directory final-checks > build/final_checks.log 2>&1 & checks=$$!; \
 	signoff run $(CONFIG) -j $(NUM_CORES) --record || status=1; \

@@ -162,9 +162,9 @@ image: place
 	@test -s $(WORK)/heron_cec_placed.png || { echo "image: no picture written"; exit 1; }
 
 # Picture of the routed design, signal and clock wires over the cells
-routed-image: eco
+routed-image: final
 	@echo "image: $(WORK)/heron_cec_routed.png"
-	HERON_ODB=$(ECO_RESULTS)/6_final.odb HERON_IMAGE=$(WORK)/heron_cec_routed.png HERON_WIRES=1 QT_QPA_PLATFORM=offscreen \
+	HERON_ODB=$(RESULTS)/6_final.odb HERON_IMAGE=$(WORK)/heron_cec_routed.png HERON_WIRES=1 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_splash -exit $(FLOW)/scripts/layout_image.tcl > $(WORK)/routed_image.log 2>&1 \
 		|| { tail -20 $(WORK)/routed_image.log; exit 1; }
 	@test -s $(WORK)/heron_cec_routed.png || { echo "image: no picture written"; exit 1; }

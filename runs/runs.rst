@@ -108,3 +108,13 @@ has a record in this folder.
      - 0 beyond stock; 3 router markers
      - 29,613 (46.7%)
      - ``freeze_pass.rst``
+   * - First routed-database ECO
+     - ``4dcdfe5``
+     - repair and legalization; detailed route stopped
+     - +11.7 before repair
+     - 
+     - -7.8 before repair
+     - not read
+     - 1,103,562 router markers at 30%, stopped
+     - 
+     - ``eco_first.rst``

@@ -55,7 +55,8 @@ failing test. The outline is frozen at a 275.832 x 230.040 um core (63,452 um2) 
 - Open: the misses in the table and in `signoff/pending`. The fixes so far are committed but not yet built into
   a signed-off database: the placed clock trunk (`a6b25fc`), stacked SRAMs 4 um apart (`db7d903`), the bench's
   scan_out check (`46d7cf7`), the unread address bits listed (`def3da2`), and the routed-database ECO stage for
-  slew and hold (`flow/scripts/eco.tcl`). `make signoff` at the head of main rebuilds from the clock tree on,
+  slew and hold (`flow/scripts/eco.tcl`), whose repair works but whose routing does not yet
+  (`runs/eco_first.rst`). `make signoff` at the head of main rebuilds from the clock tree on,
   since the trunk and the floorplan change their stages' keys.
 
 ## Known weaknesses
@@ -75,8 +76,9 @@ failing test. The outline is frozen at a 275.832 x 230.040 um core (63,452 um2) 
   Its testbench repeats the main bench's port list and AXI4-Lite tasks.
 - The SRAMs have typical timing and power views only, and no layout: paths and power through them are estimates,
   and routing, DRC and LVS read them as black boxes.
-- The flow's repair at global route passed 72 slews and one hold path that the extracted wires show; the ECO stage
-  exists for those, and its result is not through sign-off yet.
+- The flow's repair at global route passed 72 slews and one hold path that the extracted wires show. The ECO stage
+  for them repairs and legalizes, but its detailed route on the routed database ran away (1.1 million markers) and
+  was stopped (`runs/eco_first.rst`).
 - Detailed routing of the flat block takes about 2.5 hours at 8 threads and 40 GB, and a whole sign-off run about
   75 minutes.
 
@@ -100,7 +102,7 @@ and runs the four-state simulation with its failing copy.
 | `make place` | synthesis, floorplan, power grid, scan, placement (in `build/flow`) |
 | `make scan-sim` | shift pseudo-random bits through all 16 scan chains of the placed netlist |
 | `make final` | the flow on to detailed routing, fill, the final database and the GDS |
-| `make eco` | the routed-database ECO (slew and hold from extracted wires), then fill, final database and GDS |
+| `make eco` | the routed-database ECO (slew and hold from extracted wires); its routing step does not work yet |
 | `make views` | GDS, LEF, netlist, SPEF, an SDC per mode and a Liberty view per corner in `build/views` |
 | `make final-checks` | the floorplan, clock-tree, central-network, scan and four-state checks on the final database |
 | `make signoff` | every result from a clean checkout, the views, the final checks and the sign-off command |

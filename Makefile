@@ -14,10 +14,13 @@ include flow/Makefile
 .PHONY: help model cases check-cases signoff-ci signoff-early ci signoff
 
 help:
-	@echo "make ci            CI: model, vectors, sign-off of lock, design, bench and mutants, flow to placement"
+	@echo "make ci            CI: model, vectors, sign-off of lock, design, bench, mutants and coverage, flow to"
+	@echo "                   placement with its checks, scan and four-state simulations"
 	@echo "make bench         the testbench runs in Verilator with overwrite SRAM models"
 	@echo "make place         synthesis, floorplan, scan and placement"
-	@echo "make signoff       every result from a clean checkout, then the sign-off command"
+	@echo "make final         the flow to the final database and GDS"
+	@echo "make views         GDS, LEF, netlist, SPEF, SDC and Liberty views of the final database"
+	@echo "make signoff       every result from a clean checkout, the views, the final checks and the sign-off command"
 
 # Model self-checks
 model:

@@ -49,14 +49,14 @@ failing test. The outline is frozen at a 275.832 x 230.040 um core (63,452 um2) 
 - Closed: the specification, interface and review table; the bit-exact model and its vectors; the full RTL with
   LANES = 4 and all ten macros; the testbench; the four-state run; scan with 16 chains; the layout of the frozen
   design to GDS, with hand-off views (`make views`: GDS, LEF, netlist, SPEF, an SDC per mode, Liberty at SS, TT
-  and FF); one whole sign-off run, in which lock, design, bench, coverage, mutants, size, equiv, crossings,
-  placement, macros, grid, antenna, power, IR drop, DRC, LVS, corners, parasitics, clocks, sdc, constrained,
-  exceptions and goals pass.
+  and FF); one whole sign-off run, in which lock, design, bench, coverage, mutants, size and goals pass, and equiv,
+  crossings, placement, macros, grid, antenna, power, IR drop, DRC, LVS, corners, parasitics, clocks, sdc,
+  constrained and exceptions failed only on pending rows left from before routing, since removed.
 - Open: the misses in the table and in `signoff/pending`. The fixes so far are committed but not yet built into
   a signed-off database: the placed clock trunk (`a6b25fc`), stacked SRAMs 4 um apart (`db7d903`), the bench's
   scan_out check (`46d7cf7`), the unread address bits listed (`def3da2`), and the routed-database ECO stage for
   slew and hold (`flow/scripts/eco.tcl`), whose repair works but whose routing does not yet
-  (`runs/eco_first.rst`). `make signoff` at the head of main rebuilds from the clock tree on,
+  (`runs/eco_first.rst`). `make signoff` at the head of main rebuilds from the floorplan on,
   since the trunk and the floorplan change their stages' keys.
 
 ## Known weaknesses

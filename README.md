@@ -37,7 +37,7 @@ stage key, ran `make signoff` (views, the project's checks and the whole `signof
 | No control output unknown after reset | none | none on 14 ports over 2,338 edges | `make final-checks` | `248793f` |
 | Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run` | `248793f` |
 | Coverage (lines, branches) | 90% | 92.7%, 92.7% | `signoff run` | `248793f` |
-| Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | SIGNOFF FAIL: gatesim, rtl, structure, routing, slack and electrical miss (`signoff/pending`); the other groups pass | `signoff run` | `248793f` |
+| Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | SIGNOFF FAIL: gatesim, rtl, structure, routing, slack and electrical miss (`signoff/pending`); the others pass or failed only on stale pending rows | `signoff run` | `248793f` |
 
 ## Status
 

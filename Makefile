@@ -127,10 +127,11 @@ $(VIEWS)/views-$(VIEWS_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	touch $@
 
 # The LEF and Liberty views name the build that made them. Sign-off compares the committed LEF with the built one
-# word by word, header included, so the header names the stage keys, which follow the content of the flow's inputs
-# only. It named the last commit under rtl/ and flow/ before, and a change to a script that no stage reads (the
-# spine check's damage script, after release 1.0.1) then changed the header of every rebuilt view.
-VIEWS_BUILT = make views on the ECO stage's final database, final stage key $(FINAL_KEY), ECO stage key $(ECO_KEY)
+# word by word, header included, so the header names the first 20 characters of the sha1 of the database that the
+# views were written from, which changes only when the layout does. It named the last commit under rtl/ and flow/
+# before (a change to a script that no stage reads changed every rebuilt header), and then the stage keys (a fix to
+# a stage script that left its database byte-equal changed them too).
+VIEWS_BUILT = make views on the ECO stage's final database, sha1 $$(sha1sum $(FINAL_ODB) | cut -c1-20)
 
 # Commit-ready copies of the LEF and Liberty views, header included
 .PHONY: views-commit
@@ -189,7 +190,7 @@ check-views-selftest: $(VIEWS_TIMING)
 
 pin-table:
 	$(OPENROAD) -python -exit flow/scripts/pin_table.py --odb $(FINAL_ODB) --out doc/integration_pins.rst \
-		--built "the ECO stage's final database, final stage key $(FINAL_KEY), ECO stage key $(ECO_KEY)"
+		--built "the ECO stage's final database, sha1 $$(sha1sum $(FINAL_ODB) | cut -c1-20)"
 
 # Leakage at SS, which sign-off does not record, and at TT beside sign-off's figure
 leakage:

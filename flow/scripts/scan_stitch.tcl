@@ -188,7 +188,7 @@ for { set i 0 } { $i < $chain_count } { incr i } {
   set old [$scan_out getNet]
   if { $old ne "NULL" } {
     $scan_out disconnect
-    lappend tie_nets $old
+    lappend tie_nets [$old getName]
   }
   $scan_out connect $input
 
@@ -199,8 +199,20 @@ for { set i 0 } { $i < $chain_count } { incr i } {
     [expr { $x0 / 1000.0 }] [expr { $y0 / 1000.0 }] [expr { $x1 / 1000.0 }] [expr { $y1 / 1000.0 }]]
 }
 
-# Remove tie cells left without loads
-foreach net [lsort -unique $tie_nets] {
+# Remove tie cells left without loads, in an order fixed by the nets' ids. The order of destruction decides which
+# free object ids later stages take. Sorting the net handles, as before, ordered the nets by their memory addresses,
+# which follow the length of the environment and of the build folder's path, so the database differed with where
+# the flow was started (runs/rebuild_1_0_2.rst). Any fixed order would serve; this one, odd ids first and then even
+# ones, each ascending, is the order that the handles happened to give in the release build, so it keeps the
+# release's database.
+set tie_ids {}
+foreach name [lsort -unique $tie_nets] {
+  set id [[$block findNet $name] getId]
+  lappend tie_ids [list [expr { $id % 2 == 0 }] $id]
+}
+set tie_ids [lsort -integer -index 0 [lsort -integer -index 1 $tie_ids]]
+foreach key $tie_ids {
+  set net [odb::dbNet_getNet $block [lindex $key 1]]
   if { [llength [$net getBTerms]] > 0 } {
     continue
   }

@@ -259,9 +259,11 @@ through the same way as the plan, and cases C-7 to C-10 came out of them. C-11 c
        views differed from the committed ones and sign-off's ``rebuilt`` failed.
      - serious
      - Each flow stage writes the host it ran on to ``build/flow/host.log``, and ``make -C flow stage-hashes`` lists
-       each stage database's sha1, so that two builds can be compared stage by stage. No cause in the project's
-       scripts was found; the stage repeats exactly on one host whatever the thread count, load or address layout.
-     - sign-off ``rebuilt``; ``runs/rebuild_1_0.rst``
+       each stage database's sha1, so that two builds can be compared stage by stage. The cause was found later in
+       ``scan_stitch.tcl``, which removed the ``scan_out`` tie cells in the order of their handles' addresses, so
+       the database's free ids followed the environment and the build folder's path. The cells are now removed in
+       an order fixed by net id.
+     - sign-off ``rebuilt``; ``runs/rebuild_1_0.rst``, ``runs/rebuild_1_0_2.rst``; ``repeat_place_matrix.sh``
    * - C-11
      - With every spine net held on M6 and M7, spine nets run beside each other and beside signal wires. In 1.0.1
        the SRAM 3 macro feed had 4.4 fF more capacitance than in 1.0, 17.1 of its 36.9 fF to neighbours, and its
@@ -273,3 +275,91 @@ through the same way as the plan, and cases C-7 to C-10 came out of them. C-11 c
        M6 and M7 allows no wider wire below 0.16 um, so the rule keeps the width.
      - ``make check-spine`` fails a spine net without the rule, and its self-test takes the rule off one net;
        ``check_clock_tree.tcl`` on the views' extraction
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for the full-scale counts (Release 1.1 in the specification) was read against the requirements, the
+interface and the start release's RTL and netlist by a reviewer who had no part in it. A short simulation of the
+start RTL measured the pipeline offsets, and a trace of the start netlist read the register names, the engine's
+encoding and the clock leaves' sink counts. The table keeps each failing case with its fix. The cases are tests of
+the release 1.1 bench and ECO sign-off, which had not run when this table was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The count timing was one edge late. The descrambler loads frame cycle 0's bins at ``G + 5`` and the
+       quantizer user 0's window at ``G + 48``. With ``bvalid`` of a ``CLEAR`` at ``G + 6``, the design drops a
+       limit bin of cycle 0, while the interface as first written counted it.
+     - serious
+     - The interface gives ``G + 5 + c`` and ``G + 48 + u``, and counting at ``G + 7 + c`` and ``G + 50 + u``.
+     - ``test=full_scale``, CLEAR at the edge of a count
+   * - E-2
+     - Every clock leaf has 6 to 20 sinks (clusters of 20). Hanging each new flop on its nearest leaf puts most of
+       the 32 counter flops on one or two leaves beside ``u_regs``, and one of them would go from 20 to about 52
+       sinks, slowing its 20 existing flops where no repair is allowed.
+     - serious
+     - At most 4 new flops on a leaf, only where slew and arrival leave room. The clock check runs again at SS
+       and FF, repair may buffer existing nets whose timing the ECO changes, and the new sinks are listed under
+       ``clock_tree``'s exceptions.
+     - ``make final-checks`` on the ECO database; ECO sign-off ``frozen``, ``slack``
+   * - E-3
+     - The read-taken condition left out that a complete write goes first. With AW and W of 0x004 and AR of 0x034
+       held in one idle cycle, the write goes, yet the new term would load ``FULL_SCALE`` into ``s_axil_rdata``.
+     - major
+     - A read is taken only while ``aw_held`` and ``w_held`` are not both set, as in the RTL.
+     - ECO sign-off ``equiv``; ``test=full_scale``, a write and a read of 0x034 held together
+   * - E-4
+     - No rule said which count a read returns when it meets a count, so a bench cannot predict a read taken
+       during a slot of limit bins to within 3.
+     - major
+     - A read whose ``rvalid`` rises at edge ``R`` returns the counts made up to edge ``R - 1``.
+     - ``test=full_scale``
+   * - E-5
+     - Saturation written as the framing counters' "add unless at 0xFFFF" wraps 0xFFFE plus 3 to 0x0001, and a run
+       of three limit bins a cycle lands exactly on 0xFFFF, so it would not show.
+     - major
+     - The sum is taken to 17 bits and held at 0xFFFF. The case runs ``bins`` to 0xFFFE and then adds 3.
+     - ``test=full_scale``, saturation through 0xFFFE
+   * - E-6
+     - Each chain runs up one half of its strip and down the other, so the two chain flops nearest a new flop need
+       not follow each other, and splicing between them would drop the flops in between. The scan simulation
+       takes the chain lengths from the placement log, and the new ``SE`` pins had no source.
+     - major
+     - Each new flop goes between two flops that follow each other in the chain, its ``SE`` on the nearest
+       ``scan_en`` net, and the ECO prints the new lengths for the scan simulation.
+     - ``make scan-sim`` on the ECO database; ECO sign-off ``scan``
+   * - E-7
+     - If the patch resets the flag registers and the ECO does not, their next states differ in the first reset
+       cycle while ``bin_valid`` is still high, and the register-by-register proof fails.
+     - major
+     - The flag registers have no reset in either, and the counters sit in a ``clk`` module of their own.
+     - ECO sign-off ``equiv`` and ``rtl``
+   * - E-8
+     - "What stays" did not name the frozen items. ``logic`` cannot be kept by a functional ECO, and removed fill
+       or decap may count against ``placement``.
+     - minor
+     - The plan names ``ports``, ``pins``, ``pin_order``, ``outline`` and ``placement``, with fill and decap under
+       exceptions, and ``clock_tree`` with the new sinks.
+     - ECO sign-off ``frozen``
+   * - E-9
+     - ``CLEAR``'s row named only the framing counters and latency, and "in flight" was not defined for a read
+       already answered but not yet taken by ``rready``.
+     - minor
+     - ``CLEAR`` names ``FULL_SCALE``. A request is in flight until its response is given, and a read answered
+       before the core reset keeps its data and OKAY.
+     - ``test=full_scale``, a read in core reset
+   * - E-10
+     - No planned case pinned the compare constants, the once-per-bin rule, the ``word_valid`` gating or a flag
+       register on the gated data clock, so mutants of each would survive.
+     - minor
+     - The case list in the plan's Tests adds each limit alone on I and Q, the values just inside, a bin with
+       both components at a limit, idle cycles after a slot of limit bins, and garbage while ``word_valid`` is low.
+     - ``test=full_scale``; ECO sign-off ``mutants``

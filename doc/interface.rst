@@ -246,7 +246,7 @@ set.
      - ``ID``
      - R
      - register
-     - 0x4845_0001
+     - 0x4845_0002 from release 1.1 (0x4845_0001 in releases 1.0 to 1.0.2)
    * - 0x004
      - ``CONFIG``
      - RW, staged
@@ -261,7 +261,7 @@ set.
      - ``CLEAR``
      - W
      - core
-     - [0] write 1 to clear the framing counters and the latency figures; reads 0
+     - [0] write 1 to clear the framing counters, the latency figures and ``FULL_SCALE``; reads 0
    * - 0x010
      - ``STATUS``
      - R
@@ -307,6 +307,12 @@ set.
      - R
      - core
      - [15:0] complete symbols since reset, wrapping
+   * - 0x034
+     - ``FULL_SCALE``
+     - R
+     - core
+     - [15:0] ``bins``, [31:16] ``windows``: descrambled bins and tap windows at a format limit since reset or
+       ``CLEAR`` (release 1.1 on; see Full-scale counts)
    * - 0x040 + 4u
      - ``USER0`` to ``USER7``
      - RW, staged
@@ -315,7 +321,50 @@ set.
        (the range is ``range_last`` + 1 taps long), [31] ``enable``; all reset to 0
 
 Counters saturate at their largest value. An address in 0x0000 to 0x0FFF that is not listed gives DECERR on read
-and write. A write to a read-only register is ignored and answered OKAY.
+and write. A write to a read-only register is ignored and answered OKAY. Releases 1.0 to 1.0.2 have no
+``FULL_SCALE``, and 0x034 gives DECERR there.
+
+Full-scale counts
+~~~~~~~~~~~~~~~~~
+
+``FULL_SCALE`` (release 1.1 on) tells gain control how often the block's fixed-point formats run at their limits.
+
+- ``bins`` [15:0] counts descrambled bins, the descrambler's 12-bit outputs (Number formats in the specification),
+  in which I or Q is at a 12-bit limit: -2,048 or 2,047. A bin counts once, whether one or both of its components
+  sit at a limit. The descrambler gives three bins a cycle, so the count rises by at most 3 a cycle. Every bin that
+  the descrambler gives counts, for every antenna slot that runs, whether or not any user is enabled.
+- ``windows`` [31:16] counts tap windows, the quantizer's output words, in which any of the eight 7-bit mantissas
+  (four taps, I and Q) is at a limit: -64 or 63. A window counts once however many of its mantissas sit at a
+  limit. The quantizer gives eight windows a slot, one for each user, enabled or not, so the count rises by at most 1
+  a cycle.
+- Each half saturates at 0xFFFF: an increment that would pass 0xFFFF leaves 0xFFFF (for ``bins``, a count of
+  0xFFFE plus 3 reads 0xFFFF).
+- Both halves clear to 0 with ``CLEAR`` and with the core reset, like the framing counters. A read while the core
+  is in reset, or in flight when it starts, answers SLVERR with zero data. A write to 0x034 is ignored and answered
+  OKAY, or SLVERR while the core is in reset or if the reset starts while it is in flight, as for the other
+  read-only core registers.
+
+Timing, in ``clk`` edges, for an antenna slot whose first grid read is at edge ``G`` (the edge at which the grid
+SRAM samples the slot's first read, as in Slot schedule and latency in the specification). A unit gives a value at
+the edge that loads its output register.
+
+- The descrambler gives the bins of the slot's frame cycle ``c`` (0 to 15) at edge ``G + 5 + c``, and they are
+  counted at edge ``G + 7 + c``.
+- The quantizer gives the window of user ``u`` (0 to 7) at edge ``G + 48 + u``, and it is counted at edge
+  ``G + 50 + u``. These edges follow from the block's latency of 57 cycles (Timing).
+- A write of ``CLEAR`` = 1 whose ``bvalid`` rises at edge ``B`` zeroes both halves at edge ``B + 1``. A count due at
+  edge ``B + 1`` is lost (the clear wins, as under Requests that meet), and counts from edge ``B + 2`` on are kept.
+  The framing counters and latency figures clear at the same edge.
+- A read whose ``rvalid`` rises at edge ``R`` returns the counts made up to edge ``R - 1``.
+
+The core reset takes effect two ``clk`` edges after ``rst_n`` falls and ends two edges after it rises (the port
+register and its distribution), so a read in those edges may find the core in reset or not. A reset of the
+register block alone (``s_axil_aresetn``) leaves the counts running.
+
+Each half is a 16-bit count that takes its sum to 17 bits and keeps 0xFFFF when the sum passes it. A read or write
+is in flight from the cycle in which its address (and, for a write, its data) has been accepted until its
+response is given (``rvalid`` or ``bvalid`` rises). A read answered before the core reset starts keeps its data and
+OKAY, even if ``rready`` is still low.
 
 Staged configuration
 ~~~~~~~~~~~~~~~~~~~~
@@ -378,7 +427,8 @@ Requests that meet
    * - A staging register written while ``APPLY`` is set
      - The order is free: the value goes into the pending copy or into the next one. Wait for ``APPLY`` to clear.
    * - ``CLEAR`` in a cycle in which a counter or latency figure would change
-     - The clear wins, and that one event is not counted.
+     - The clear wins, and that one event is not counted. For ``FULL_SCALE``, the bins and the window due at that
+       edge are not counted.
    * - A sequence access and a descrambler read of the same SRAM in one cycle
      - The descrambler reads. The access waits, within the bound above.
    * - A sequence write and a descrambler read of the same word

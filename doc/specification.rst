@@ -627,3 +627,114 @@ The RTL and the outline are frozen. The last RTL change before freeze cleared th
 ``user`` bits at reset, because the four-state run showed ``m_axis_tlast`` and ``m_axis_tuser`` unknown after
 reset. Global route on the frozen outline gives 95,332 cells at 46.7% utilization. From freeze on, every RTL
 change cites the report, review case or failing test that calls for it.
+
+Release 1.1: the full-scale counts as an ECO
+--------------------------------------------
+
+Release 1.1 adds the read-only register ``FULL_SCALE`` at 0x034 (Full-scale counts in the interface) and reads
+``ID`` as 0x4845_0002. It is built as a functional ECO on the signed-off routed database of the start release, the
+ECO stage's final database of release 1.0.2 (``66d70f4``), not as a new synthesis and layout. The RTL, flow
+scripts and constraints on main keep building the start release; the RTL and bench changes are a patch in ``eco/``
+that make applies to a copy in the build folder. This section is the plan.
+
+What the new logic reads
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Only register outputs of the start netlist, each by its register's name:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Read for
+     - Near (um)
+   * - ``u_descrambler.bin_valid``, ``u_descrambler.bin_lanes[71:0]``
+     - the three bins of a cycle, ``{Q, I}`` of lane ``l`` in bits ``24 l + 23 : 24 l``
+     - 80 to 110, 70 to 117
+   * - ``u_quantizer.word_valid``, ``u_quantizer.word_data[55:0]``
+     - the eight mantissas of a window, mantissa ``k`` in bits ``7 k + 6 : 7 k``
+     - 172, 139
+   * - ``u_core_reset.reset``
+     - the core reset
+     - 140, 110
+   * - ``u_regs.clear_stats``, ``u_control.clear_previous``
+     - the core's clear edge, ``clear_stats`` and not ``clear_previous``, as the framing counters use it
+     - 150, 112 and 142, 133
+   * - ``u_axil_reset.reset`` (at 186, 110), ``u_regs.engine[2:0]`` (synthesis recoded the engine's three states
+       into three bits), ``u_regs.aw_held``, ``u_regs.w_held``, ``u_regs.ar_held``,
+       ``u_regs.read_address[12:2]``, ``u_regs.write_address[12:2]``, ``u_regs.read_reset_seen``,
+       ``u_regs.write_reset_seen``
+     - whether the register block takes a read or a write of 0x000 or 0x034 in this cycle, and whether the core is
+       blocked (``core_reset`` or a reset seen during the request)
+     - 144 to 152, 104 to 117
+
+The new logic
+~~~~~~~~~~~~~
+
+- Bin flags, beside the descrambler's output registers: for each lane, whether I or Q is -2,048 or 2,047; the
+  number of such lanes (0 to 3) when ``bin_valid`` is high, else 0, registered without a reset (2 flops). The
+  lanes are clocked by the descrambler's gated data clock and hold stale values while ``bin_valid`` is low, so the
+  count must be gated by it. The flag registers themselves are on an ungated leaf.
+- Window flag, beside the quantizer's output register: whether any mantissa is -64 or 63 when ``word_valid`` is
+  high, registered without a reset (1 flop).
+- Counters, beside the register block, in a module of their own on ``clk``: ``bins`` adds the registered lane
+  count and ``windows`` the registered flag. Each sum is taken to 17 bits and held at 0xFFFF when it passes it, so
+  0xFFFE plus 3 gives 0xFFFF. Both are cleared by the core reset or the clear edge, the clear winning (32 flops).
+  A flag left over from the cycles before a core reset is dropped, because the counters stay cleared for the
+  reset's 16 cycles.
+- Read and write paths of the register block, at the D pins of its response registers. The start netlist gives a
+  read of 0x034 zero data and DECERR, and a read of 0x000 the old ID:
+
+  - ``u_regs.s_axil_rdata[i]``: D becomes D or (a read of 0x034 taken this cycle, the core not blocked, and bit
+    ``i`` of ``FULL_SCALE``); for bit 0, D and not (a read of 0x000 taken); for bit 1, D or (a read of 0x000 taken).
+  - ``u_regs.s_axil_rresp[1:0]``: when a read of 0x034 is taken, OKAY, or SLVERR if the core is blocked, in place
+    of DECERR.
+  - ``u_regs.s_axil_bresp[1:0]``: the same for a write of 0x034.
+
+  "Taken" is the condition under which the register block loads these registers from a register read or write.
+  A read is taken when the engine is idle, ``ar_held`` is set, the write pair is not complete (``aw_held`` and
+  ``w_held`` not both set, since a complete write goes first), ``read_address[12]`` is low and
+  ``u_axil_reset.reset`` is low. A write is taken when the engine is idle, ``aw_held`` and ``w_held`` are set,
+  ``write_address[12]`` is low and the register block is not in reset. The core is blocked when
+  ``u_core_reset.reset`` or the request's ``read_reset_seen`` or ``write_reset_seen`` is set. Each new term is
+  zero in every cycle in which the start netlist's value stands. Nothing else of the register block changes, and
+  a write of 0x034 writes no register. In the netlist the engine's idle state is ``engine[0]`` set, and every flop
+  gives only QN.
+
+The plan adds about 400 cells: 35 flip-flops, about 140 cells of limit detection, about 120 of counters and
+saturation, and about 100 on the read and response paths. The ECO's sign-off allows twice that.
+
+Where the cells go, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The flag logic goes into free rows next to the descrambler's and the quantizer's output registers; the counters
+  and the read-path gates next to ``u_regs``. Only fill and decap cells in those rows give way. No signed-off cell
+  is moved, resized or removed; hold and slew repair of the new nets adds buffers only.
+- Every new flop is a scan flop (``SDFHx1``) on ``clk``, the core clock, hung on a leaf net of the core tree that
+  drives ungated registers, near the flop. The tree was built with clusters of up to 20 sinks, and many leaves are
+  full, so at most 4 new flops go on one leaf, and only on a leaf whose slew and arrival at SS leave room. The
+  clock check runs again at SS and FF on the ECO database. Hold and slew repair may buffer the new nets and the
+  existing nets whose timing the ECO changes, never the tree.
+- Each new flop is stitched into the core chain whose strip holds it, between two flops that follow each other in
+  that chain, choosing the pair that adds the least wire. Its ``SE`` pin joins the nearest ``scan_en`` net. The ECO
+  prints the chains' new lengths for the scan shift simulation. No chain ends on a new flop.
+
+What stays
+~~~~~~~~~~
+
+Ports, pin shapes and order, die and core outline, and every start cell and its place, which the ECO's sign-off
+keeps as ``ports``, ``pins``, ``pin_order``, ``outline`` and ``placement`` against the start database. Fill and
+decap cells removed to make room are listed there with that reason. The clock tree keeps its cells and places and
+gains the new flops as sinks, which ``clock_tree`` lists as exceptions. ``logic`` and ``netlist`` are not kept,
+since the change is functional. The clock spine keeps its rule and layers.
+
+Tests
+~~~~~
+
+The bench case for the change drives each limit alone on I and on Q (2,047 and -2,048) and the values just inside
+(2,046 and -2,047), a bin with both components at a limit (counted once), mantissas at 63 and -64 and at 62 and -63,
+garbage on the quantizer's output while ``word_valid`` is low (through idle cycles after a slot), a slot whose last
+frame cycle has limit bins followed by idle cycles (the count must not move, which catches a flag on the gated data
+clock), ``CLEAR`` in mid-symbol and at the edge of a count, both halves run to 0xFFFF, ``bins`` taken through
+0xFFFE before a cycle of three limit bins, a read during core reset and the first read after it, and a write to
+0x034. The start release's bench runs on the ECO netlist too, with ``ID`` and 0x034 as its expected differences.

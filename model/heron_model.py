@@ -33,6 +33,11 @@ POWER_BITS = 16
 SUM_BITS = 28
 TAP_BOUND = 2900
 COUNTER_LIMIT = 0xFFFF
+LANES = 3
+FRAME = 16
+SLOT = 16
+BIN_COUNT_EDGE = 8
+WINDOW_COUNT_EDGE = 51
 
 FRAMING_COUNTERS = ("early_tlast", "missing_tlast", "tuser_in_segment", "extra_segment", "short_symbol")
 
@@ -228,6 +233,67 @@ def unpack_word(word):
     return (word >> 56) & 0xF, mantissas
 
 
+# Full-scale counts
+
+def bin_at_limit(out_i, out_q):
+    low = -(1 << (DESCRAMBLER_BITS - 1))
+    high = (1 << (DESCRAMBLER_BITS - 1)) - 1
+    out_i = np.asarray(out_i)
+    out_q = np.asarray(out_q)
+    return (out_i == low) | (out_i == high) | (out_q == low) | (out_q == high)
+
+
+def window_at_limit(mantissas):
+    low = -(1 << (MANTISSA_BITS - 1))
+    high = (1 << (MANTISSA_BITS - 1)) - 1
+    return any(m == low or m == high for m in mantissas)
+
+
+def count_saturating(count, increment):
+    return min(count + increment, COUNTER_LIMIT)
+
+
+def segment_full_scale(desc_i, desc_q, taps_re, taps_im, windows):
+    # Sum the flags of each frame cycle's three lanes, bins c, c + 16 and c + 32
+    flags = bin_at_limit(desc_i, desc_q)
+    bins = flags.reshape(ANTENNAS, LANES, FRAME).sum(axis=1)
+
+    # Flag every user's window, enabled or not
+    flagged = np.zeros((ANTENNAS, USERS), dtype=bool)
+    for u in range(USERS):
+        columns = [(windows[u] + t) % TAPS for t in range(4)]
+        for a in range(ANTENNAS):
+            _, mantissas = quantize([(taps_re[a, c], taps_im[a, c]) for c in columns])
+            flagged[a, u] = window_at_limit(mantissas)
+    return bins.astype(np.int64), flagged
+
+
+def segment_events(bins, flagged):
+    # Edges relative to the first grid read of the segment's slot 0
+    events = []
+    for a in range(ANTENNAS):
+        events += [(SLOT * a + BIN_COUNT_EDGE + c, int(bins[a, c]), 0) for c in range(FRAME)]
+        events += [(SLOT * a + WINDOW_COUNT_EDGE + u, 0, int(flagged[a, u])) for u in range(USERS)]
+    return sorted(events)
+
+
+class FullScaleCounter:
+    def __init__(self):
+        self.bins = 0
+        self.windows = 0
+
+    def add(self, bins, windows):
+        self.bins = count_saturating(self.bins, bins)
+        self.windows = count_saturating(self.windows, windows)
+
+    def clear(self):
+        self.bins = 0
+        self.windows = 0
+
+    def register(self):
+        return self.windows << 16 | self.bins
+
+
 # Tracker
 
 def power(tap):
@@ -322,6 +388,15 @@ def beat_bins(received):
     return bins_i.reshape(ANTENNAS, BINS), bins_q.reshape(ANTENNAS, BINS)
 
 
+def mark_beats(data, tuser=False):
+    # Pack bins of shape (beats, 4, 2) into one segment of beats
+    beats = []
+    for b, row in enumerate(np.asarray(data)):
+        tdata = sum((int(i) & 0xFFFF | (int(q) & 0xFFFF) << 16) << (32 * j) for j, (i, q) in enumerate(row))
+        beats.append((tdata, b == len(data) - 1, tuser and b == 0))
+    return beats
+
+
 def frame_segments(beats, counts):
     segments = []
     current = None
@@ -358,13 +433,12 @@ def frame_segments(beats, counts):
     return segments
 
 
-def process_segment(received, segment, entries):
+def descramble_segment(received, segment, entries):
     bins_i, bins_q = beat_bins(received)
     chunk = entries[BINS * segment:BINS * segment + BINS]
     entry_i = np.array([e[0] for e in chunk], dtype=np.int64)
     entry_q = np.array([e[1] for e in chunk], dtype=np.int64)
-    desc_i, desc_q = descramble_array(bins_i, bins_q, entry_i, entry_q)
-    return idft64_array(desc_i, desc_q)
+    return descramble_array(bins_i, bins_q, entry_i, entry_q)
 
 
 def segment_words(taps_re, taps_im, windows, config, first_segment):
@@ -388,12 +462,16 @@ class StreamResult:
     counts: dict
     windows: list
     sums: list
+    full_scale: list = field(default_factory=list)
+    full_scale_counter: FullScaleCounter = None
 
 
-def simulate_stream(beats, configs, entries, progress=None):
+def simulate_stream(beats, configs, entries, progress=None, full_scale=False):
     counts = {name: 0 for name in FRAMING_COUNTERS}
     segments = frame_segments(beats, counts)
     result = StreamResult([], counts, [], [])
+    if full_scale:
+        result.full_scale_counter = FullScaleCounter()
 
     symbol = -1
     in_symbol = False
@@ -417,8 +495,14 @@ def simulate_stream(beats, configs, entries, progress=None):
             continue
 
         # Transform, accumulate and cut windows
-        taps_re, taps_im = process_segment(received, segment, entries)
+        desc_i, desc_q = descramble_segment(received, segment, entries)
+        taps_re, taps_im = idft64_array(desc_i, desc_q)
         sums += power_array(taps_re, taps_im).sum(axis=0)
+        if full_scale:
+            bins, flagged = segment_full_scale(desc_i, desc_q, taps_re, taps_im, windows)
+            result.full_scale.append((symbol, segment, bins, flagged))
+            for _, bin_count, window_count in segment_events(bins, flagged):
+                result.full_scale_counter.add(bin_count, window_count)
         assert int(sums.max()) < 1 << SUM_BITS
         result.words += segment_words(taps_re, taps_im, windows, config, segment == 0)
         if progress:
@@ -654,6 +738,67 @@ def self_test():
     sums[5] = 4
     expect("tie across the wrap", peak_search(sums, 60, 7, 3), (62, 59))
     expect("peak less precursor wraps", peak_search(sums, 0, 7, 3), (1, 62))
+
+    # Work full-scale examples by hand
+    print("full-scale examples")
+    corners = [(2047, 0), (-2048, 0), (0, 2047), (0, -2048), (2047, -2048), (2046, 0), (-2047, 0), (2046, -2047),
+               (0, 0)]
+    flags = bin_at_limit([c[0] for c in corners], [c[1] for c in corners])
+    expect("bins at a 12-bit limit", [bool(f) for f in flags], [True] * 5 + [False] * 4)
+    expect("window with 63 and -64", window_at_limit([63, -64, 0, 0, 0, 0, 0, 0]), True)
+    expect("window with 62 and -63", window_at_limit([62, -63, 62, -63, 0, 0, 0, 0]), False)
+    expect("0xFFFB plus 3", count_saturating(0xFFFB, 3), 0xFFFE)
+    expect("0xFFFE plus 3 saturates", count_saturating(0xFFFE, 3), 0xFFFF)
+    expect("0xFFFF plus 1 holds", count_saturating(0xFFFF, 1), 0xFFFF)
+
+    # Count a random segment bin by bin and word by word
+    print("full-scale counts against a bin-by-bin count")
+    config = Config(segments=1, users=[User(window=8 * u + 3, enable=True) for u in range(USERS)])
+    entries = [tuple(int(v) for v in rng.integers(-128, 128, 2)) for _ in range(SEQUENCE_ENTRIES)]
+    data = rng.integers(-32768, 32768, size=(SEGMENT_BEATS, 4, 2))
+    beats = mark_beats(data, tuser=True)
+    result = simulate_stream(beats, [config], entries, full_scale=True)
+    _, _, bins, flagged = result.full_scale[0]
+    reference = np.zeros((ANTENNAS, FRAME), dtype=np.int64)
+    for a in range(ANTENNAS):
+        for b in range(BINS):
+            beat, j = divmod(BINS * a + b, 4)
+            out = descramble(tuple(int(v) for v in data[beat, j]), entries[b])
+            reference[a, b % FRAME] += int(bool(bin_at_limit(*out)))
+    words = [unpack_word(word)[1] for _, _, word in result.words]
+    word_flags = np.array([window_at_limit(m) for m in words]).reshape(USERS, ANTENNAS).T
+    print(f"  {int(reference.sum())} of {ANTENNAS * BINS} bins and {int(word_flags.sum())} of "
+          f"{ANTENNAS * USERS} windows at a limit")
+    expect("bins of each frame cycle", bool((bins == reference).all()), True)
+    expect("windows of each user", bool((flagged == word_flags).all()), True)
+    expect("counter after one segment", f"{result.full_scale_counter.register():08x}",
+           f"{int(word_flags.sum()) << 16 | int(reference.sum()):08x}")
+
+    # Put both components of every bin at a limit, then run until the bins saturate
+    print("full-scale once per bin and saturation")
+    both = np.zeros((SEGMENT_BEATS, 4, 2), dtype=np.int64)
+    both[:, :, 0] = 4
+    both[:, :, 1] = -32748
+    entries = [(-128, -128)] * SEQUENCE_ENTRIES
+    config = Config(segments=1, users=[User(window=0) for _ in range(USERS)])
+    expect("descrambled corner bin", descramble((4, -32748), (-128, -128)), (2047, 2047))
+    result = simulate_stream(mark_beats(both, tuser=True) * 22, [config], entries, full_scale=True)
+    per_segment = [int(bins.sum()) for _, _, bins, _ in result.full_scale]
+    windows = sum(int(flagged.sum()) for _, _, _, flagged in result.full_scale)
+    expect("bins of each segment with both components at a limit", set(per_segment), {ANTENNAS * BINS})
+    expect("22 segments of 3072 bins", f"{result.full_scale_counter.register():08x}",
+           f"{min(windows, COUNTER_LIMIT) << 16 | COUNTER_LIMIT:08x}")
+
+    # Cross each limit by one increment
+    counter = FullScaleCounter()
+    counter.bins = 0xFFFE
+    counter.windows = 0xFFFE
+    counter.add(0, 1)
+    expect("windows at the limit", f"{counter.register():08x}", "fffffffe")
+    counter.add(3, 1)
+    expect("both past the limit", f"{counter.register():08x}", "ffffffff")
+    counter.clear()
+    expect("cleared", f"{counter.register():08x}", "00000000")
 
     if failures:
         print(f"self-test FAILED: {', '.join(failures)}")

@@ -6,6 +6,7 @@ import math
 import sys
 import tempfile
 import time
+from dataclasses import dataclass
 from pathlib import Path
 
 import numpy as np
@@ -212,6 +213,263 @@ CASE_BUILDERS = {
 }
 
 
+# Full-scale case of release 1.1
+
+# Every entry is -128 - j128, whose gain of 181/2048 takes a 16-bit bin to any 12-bit output, both limits included
+FULL_SCALE_ENTRY = (-128, -128)
+BOUNDARY_WINDOWS = [8 * u + 2 for u in range(model.USERS)]
+BOUNDARY_ENABLED = {0, 1, 3, 4, 6}
+FULL_WINDOW = 0
+SATURATING_RAW = 2500
+SATURATION_RUNS = (120, 10)
+OFFSET_NONE = 0xFFFF
+
+PLAN_STREAM = 1
+PLAN_STREAM_READS = 2
+PLAN_STREAM_CLEAR = 3
+PLAN_READ = 4
+PLAN_WRITE = 5
+PLAN_CLEAR = 6
+PLAN_RESET = 7
+PLAN_STREAMS = (PLAN_STREAM, PLAN_STREAM_READS, PLAN_STREAM_CLEAR)
+
+LIMIT_BINS = [(2047, 0), (-2048, 0), (0, 2047), (0, -2048), (2047, -2048), (-2048, 2047), (2047, 2047), (-2048, -2048)]
+INSIDE_BINS = [(2046, 0), (-2047, 0), (0, 2046), (0, -2047), (2046, -2047), (-2047, 2046), (2046, 2046),
+               (-2047, -2047)]
+WINDOW_KINDS = ["63", "-64", "62", "-63", "63 carry", "63 and -64"]
+KIND_MANTISSAS = {"63": 63, "63 carry": 63, "-64": -64, "62": 62, "-63": -63}
+KIND_CENTRES = {"63": 63.0, "63 carry": 63.75, "-64": -63.75, "62": 62.0, "-63": -63.0}
+
+
+@dataclass
+class Step:
+    op: int
+    segment: int = 0
+    config: int = 0
+    count: int = 1
+    offset: int = OFFSET_NONE
+    value: int = 0
+
+
+def full_scale_bin(raw_i, raw_q):
+    # Walk the sums and differences that floor to the raw outputs until the bin fits 16 bits
+    for k in range(16):
+        total = 8 - 16 * raw_i - k
+        for m in range(16):
+            difference = 16 * raw_q - 8 + m
+            if (total - difference) % 2:
+                continue
+            a, b = (total + difference) // 2, (total - difference) // 2
+            if -32768 <= a <= 32767 and -32768 <= b <= 32767:
+                return a, b
+    raise ValueError(f"no 16-bit bin descrambles to ({raw_i}, {raw_q})")
+
+
+def full_scale_segment(raw):
+    # Turn raw outputs of shape (antennas, bins, 2) into one marked segment
+    data = np.zeros((model.SEGMENT_BEATS, 4, 2), dtype=np.int64)
+    for a in range(model.ANTENNAS):
+        for b in range(model.BINS):
+            beat, j = divmod(model.BINS * a + b, 4)
+            data[beat, j] = full_scale_bin(int(raw[a, b, 0]), int(raw[a, b, 1]))
+    return model.mark_beats(data, tuser=True)
+
+
+def descrambled(raw):
+    return np.clip(raw, -2048, 2047)
+
+
+def tone(delay, component):
+    wave = np.exp(-2j * math.pi * np.arange(model.BINS) * delay / model.TAPS)
+    return wave if component == 0 else 1j * wave
+
+
+def target_met(target, taps_re, taps_im, windows):
+    user, position, component, kind, exponent = target
+    window4 = [(int(taps_re[(windows[user] + t) % model.TAPS]), int(taps_im[(windows[user] + t) % model.TAPS]))
+               for t in range(4)]
+    found, mantissas = model.quantize(window4)
+    if found != exponent or mantissas[2 * position + component] != KIND_MANTISSAS[kind]:
+        return False
+    if kind == "63 carry":
+        return model.round_shift(window4[position][component], exponent) == 64
+    if kind in ("62", "-63"):
+        return not model.window_at_limit(mantissas)
+    return True
+
+
+def tune_tones(base, targets, windows):
+    # Scan each target's tone amplitude in turn, keeping the middle of the amplitudes that meet it, since the
+    # other tones leak a few percent into its window
+    waves = [tone((windows[t[0]] + t[1]) % model.TAPS, t[2]) for t in targets]
+    amplitudes = [KIND_CENTRES[t[3]] * (1 << t[4]) / 0.75 for t in targets]
+    for _ in range(6):
+        for i, target in enumerate(targets):
+            reach = int(math.ceil(8 * (1 << target[4]) / 0.75)) + 32
+            steps = np.arange(-4 * reach, 4 * reach + 1) / 4
+            field = sum(a * w for k, (a, w) in enumerate(zip(amplitudes, waves)) if k != i)
+            signal = base + np.stack([field + (amplitudes[i] + d) * waves[i] for d in steps])
+            values = np.stack([np.floor(signal.real + 0.5), np.floor(signal.imag + 0.5)], axis=-1).astype(np.int64)
+            taps_re, taps_im = model.idft64_array(descrambled(values[..., 0]), descrambled(values[..., 1]))
+            meeting = [d for n, d in enumerate(steps) if target_met(target, taps_re[n], taps_im[n], windows)]
+            if meeting:
+                amplitudes[i] += meeting[len(meeting) // 2]
+        signal = base + sum(a * w for a, w in zip(amplitudes, waves))
+        values = np.stack([np.floor(signal.real + 0.5), np.floor(signal.imag + 0.5)], axis=-1).astype(np.int64)
+        taps_re, taps_im = model.idft64_array(descrambled(values[..., 0]), descrambled(values[..., 1]))
+        if all(target_met(t, taps_re, taps_im, windows) for t in targets):
+            return values
+    raise ValueError(f"tones for {targets} do not converge")
+
+
+def window_designs():
+    designs = []
+    for k in range(model.ANTENNAS // 2):
+
+        # Put two adjacent users at a limit, for a clear between their counts
+        if k % 4 == 3:
+            first = 1 + 2 * ((k // 4) % 3)
+            designs.append([(first, 0, 0, "63", 3), (first + 1, 2, 1, "-64", 2)])
+            continue
+        user = k % model.USERS
+        kind = WINDOW_KINDS[k % len(WINDOW_KINDS)]
+        exponent = max(k % 5, 2) if kind == "63 carry" else k % 5
+        position = k % 4
+        component = (k // 2) % 2
+        if kind == "63 and -64":
+            designs.append([(user, position, 0, "63", exponent), (user, position, 1, "-64", exponent)])
+        else:
+            designs.append([(user, position, component, kind, exponent)])
+    return designs
+
+
+def boundary_raw(rng):
+    raw = np.zeros((model.ANTENNAS, model.BINS, 2), dtype=np.int64)
+    bin_antennas = [a for a in range(model.ANTENNAS) if a % 4 < 2]
+    window_antennas = [a for a in range(model.ANTENNAS) if a % 4 >= 2]
+
+    # Fill the bin antennas with bins at, just inside and well inside the limits, and every corner on antenna 0
+    kinds = ["limit", "limit both", "inside", "inside both", "moderate"]
+    for a in bin_antennas:
+        for b in range(model.BINS):
+            kind = rng.choice(kinds, p=[0.25, 0.05, 0.25, 0.05, 0.4])
+            other = rng.integers(-2047, 2047)
+            if kind == "limit":
+                value = (rng.choice([2047, -2048]), other)
+            elif kind == "limit both":
+                value = tuple(rng.choice([2047, -2048], 2))
+            elif kind == "inside":
+                value = (rng.choice([2046, -2047]), other)
+            elif kind == "inside both":
+                value = tuple(rng.choice([2046, -2047], 2))
+            else:
+                value = tuple(rng.integers(-1800, 1801, 2))
+            raw[a, b] = value if rng.integers(2) else value[::-1]
+    for b, value in enumerate(LIMIT_BINS + INSIDE_BINS):
+        raw[0, 3 * b] = value
+
+    # Tune the window antennas' tones
+    for a, targets in zip(window_antennas, window_designs()):
+        raw[a] = tune_tones(np.zeros(model.BINS, dtype=complex), targets, BOUNDARY_WINDOWS)
+        assert np.abs(raw[a]).max() <= 2046, f"antenna {a} reaches a 12-bit limit"
+
+    # Turn moderate bins of antenna 61 to the limit until the segment's count leaves 2 over a multiple of 3
+    flags = model.bin_at_limit(raw[..., 0], raw[..., 1])
+    for b in range(model.BINS):
+        if flags.sum() % 3 == 2:
+            break
+        if not flags[61, b]:
+            raw[61, b, 0] = 2047
+            flags = model.bin_at_limit(raw[..., 0], raw[..., 1])
+    return raw
+
+
+def full_raw():
+    # Saturate Q on every bin and tune I, constant over the bins, to put the one window at a limit
+    raw = np.zeros((model.ANTENNAS, model.BINS, 2), dtype=np.int64)
+    alternating = np.where(np.arange(model.BINS) % 2 == 0, SATURATING_RAW, -SATURATING_RAW)
+    base = 1j * descrambled(alternating)
+    for a in range(model.ANTENNAS):
+        target = (0, 0, 0, "63" if a % 2 == 0 else "-64", 2 + a % 3)
+        values = tune_tones(base, [target], [FULL_WINDOW] * model.USERS)
+        raw[a, :, 0] = values[:, 0]
+        raw[a, :, 1] = alternating
+    return raw
+
+
+def edge_profile(bins, flagged):
+    length = model.SLOT * model.ANTENNAS + model.WINDOW_COUNT_EDGE + model.USERS
+    profile = np.zeros((length, 2), dtype=np.int64)
+    for edge, bin_count, window_count in model.segment_events(bins, flagged):
+        profile[edge] += (bin_count, window_count)
+    return profile
+
+
+def clear_offsets(profile):
+    # Take even edges only. The bench starts each segment on an even edge, and a clear lands one edge after a
+    # rising edge of s_axil_aclk, which is odd.
+    bins, windows = profile[:, 0], profile[:, 1]
+    last_bins = int(np.nonzero(bins)[0].max())
+    edges = range(0, len(profile) - 1, 2)
+    bins_only = [e for e in edges if model.SLOT <= e < model.WINDOW_COUNT_EDGE - 1 and bins[e] and bins[e + 1]]
+    both = [e for e in edges if bins[e] and bins[e + 1] and windows[e] and windows[e + 1]]
+    windows_only = [e for e in edges if e > last_bins and windows[e] and windows[e + 1]]
+    quiet = [e for e in edges if 200 <= e < 900 and not bins[e] and not windows[e]]
+    for name, found in (("bins only", bins_only), ("both halves", both), ("windows only", windows_only),
+                        ("quiet", quiet)):
+        assert found, f"no clear edge for {name}"
+    return bins_only[0], both[0], windows_only[0], quiet[0]
+
+
+def case_full_scale():
+    rng = np.random.default_rng(16)
+    entries = [FULL_SCALE_ENTRY] * model.SEQUENCE_ENTRIES
+    configs = [fixed_config(1, BOUNDARY_ENABLED, BOUNDARY_WINDOWS), fixed_config(1, set(), [FULL_WINDOW] * 8)]
+    raws = [boundary_raw(rng), full_raw()]
+    segments = [full_scale_segment(raw) for raw in raws]
+
+    # Find the clear edges in the boundary segment's counts
+    result = model.simulate_stream(segments[0], configs[:1], entries, full_scale=True)
+    _, _, bins, flagged = result.full_scale[0]
+    bins_only, both, windows_only, quiet = clear_offsets(edge_profile(bins, flagged))
+    print(f"  clear edges: bins only {bins_only}, both halves {both}, windows only {windows_only}, quiet {quiet}")
+
+    plan = [
+        Step(PLAN_READ),
+        Step(PLAN_WRITE, value=0xFFFF_FFFF),
+        Step(PLAN_READ),
+        Step(PLAN_STREAM_READS),
+        Step(PLAN_READ),
+        Step(PLAN_WRITE, value=0xFFFF_FFFF),
+        Step(PLAN_READ),
+        Step(PLAN_WRITE, value=0),
+        Step(PLAN_READ),
+        Step(PLAN_STREAM_CLEAR, offset=bins_only),
+        Step(PLAN_READ),
+        Step(PLAN_STREAM_CLEAR, offset=both),
+        Step(PLAN_READ),
+        Step(PLAN_STREAM_CLEAR, offset=windows_only),
+        Step(PLAN_READ),
+        Step(PLAN_STREAM_CLEAR, offset=quiet),
+        Step(PLAN_READ),
+        Step(PLAN_CLEAR),
+        Step(PLAN_READ),
+        Step(PLAN_STREAM),
+        Step(PLAN_READ),
+        Step(PLAN_STREAM, segment=1, config=1, count=SATURATION_RUNS[0]),
+        Step(PLAN_READ),
+        Step(PLAN_STREAM, segment=1, config=1, count=SATURATION_RUNS[1]),
+        Step(PLAN_READ),
+        Step(PLAN_WRITE, value=0),
+        Step(PLAN_READ),
+        Step(PLAN_RESET),
+        Step(PLAN_READ),
+        Step(PLAN_STREAM_READS),
+        Step(PLAN_READ),
+    ]
+    return dict(segments=segments, raws=raws, configs=configs, entries=entries, plan=plan)
+
+
 # Writers
 
 def write_lines(path, lines):
@@ -266,14 +524,127 @@ def write_case(folder, name, case):
     print(f"  written in {time.time() - started:.1f} s")
 
 
-def generate(target):
-    for name, builder in CASE_BUILDERS.items():
-        write_case(target / name, name, builder())
+def apply_events(counter, events, clear_offset, notes):
+    # A clear zeroes both halves at its edge, and the counts due at that edge are lost
+    cleared = clear_offset == OFFSET_NONE
+    for edge, bin_count, window_count in events:
+        if not cleared and edge >= clear_offset:
+            counter.clear()
+            cleared = True
+        if edge == clear_offset:
+            continue
+        if counter.bins == model.COUNTER_LIMIT - 1 and bin_count == 3:
+            notes.add("bins 0xfffe plus 3")
+        if counter.bins == model.COUNTER_LIMIT and bin_count:
+            notes.add("bins held at 0xffff")
+        if counter.windows == model.COUNTER_LIMIT and window_count:
+            notes.add("windows held at 0xffff")
+        counter.add(bin_count, window_count)
+    if not cleared:
+        counter.clear()
 
 
-def compare(target, cases):
+def slot_line(bins, flagged):
+    nibbles = sum(int(bins[c]) << (4 * c) for c in range(model.FRAME))
+    return f"{sum(int(flagged[u]) << u for u in range(model.USERS)):02x}{nibbles:016x}"
+
+
+def plan_line(step, value):
+    return f"{step.op:01x} {step.segment:02x} {step.config:02x} {step.count:04x} {step.offset:04x} {value:08x}"
+
+
+def coverage(raws, configs):
+    # Count the outputs and windows at and just inside each limit
+    values = np.concatenate([descrambled(raw).reshape(-1) for raw in raws])
+    found = {f"outputs of {v}": int((values == v).sum()) for v in (2047, -2048, 2046, -2047)}
+    found["bins with both components at a limit"] = int(sum(
+        np.isin(descrambled(raw), (2047, -2048)).all(axis=-1).sum() for raw in raws))
+    windows = {63: 0, -64: 0, 62: 0, -63: 0}
+    several = 0
+    for raw, config in zip(raws, configs):
+        taps_re, taps_im = model.idft64_array(descrambled(raw[..., 0]), descrambled(raw[..., 1]))
+        for a in range(model.ANTENNAS):
+            for user in config.users:
+                columns = [(user.window + t) % model.TAPS for t in range(4)]
+                _, mantissas = model.quantize([(taps_re[a, c], taps_im[a, c]) for c in columns])
+                at_limit = [m for m in mantissas if m in (63, -64)]
+                several += len(at_limit) > 1
+                for m in set(at_limit) or {m for m in mantissas if m in (62, -63)}:
+                    windows[m] += 1
+    found.update({f"windows with mantissa {m}{'' if m in (63, -64) else ' and none at a limit'}": n
+                  for m, n in windows.items()})
+    found["windows with several mantissas at a limit"] = several
+    return found
+
+
+def write_plan_case(folder, name, case):
+    folder.mkdir(parents=True, exist_ok=True)
+    started = time.time()
+    segments, configs, entries, plan = case["segments"], case["configs"], case["entries"], case["plan"]
+    print(f"{name}: {len(segments)} stored segments, {len(configs)} configurations, {len(plan)} steps")
+
+    # Run the model on every symbol that the plan streams
+    streamed = [(step.segment, step.config) for step in plan if step.op in PLAN_STREAMS for _ in range(step.count)]
+    beats = [beat for segment, _ in streamed for beat in segments[segment]]
+    result = model.simulate_stream(beats, [configs[c] for _, c in streamed], entries, full_scale=True)
+    print(f"  {len(streamed)} symbols streamed, {len(result.words)} words")
+
+    # Keep one slot table a stored segment, which every symbol that streams it must repeat
+    tables = {}
+    for (segment, config), (_, _, bins, flagged) in zip(streamed, result.full_scale):
+        assert segment == config, f"segment {segment} streamed under configuration {config}"
+        table = [slot_line(bins[a], flagged[a]) for a in range(model.ANTENNAS)]
+        if segment not in tables:
+            print(f"  segment {segment}: {int(bins.sum())} bins and {int(flagged.sum())} windows at a limit")
+        assert tables.setdefault(segment, table) == table, f"segment {segment} counts differ between symbols"
+
+    # Walk the plan with the counter
+    counter = model.FullScaleCounter()
+    symbols = iter(result.full_scale)
+    notes = set()
+    lines = []
+    for step in plan:
+        if step.op in PLAN_STREAMS:
+            for repeat in range(step.count):
+                _, _, bins, flagged = next(symbols)
+                offset = step.offset if repeat == 0 else OFFSET_NONE
+                apply_events(counter, model.segment_events(bins, flagged), offset, notes)
+        elif step.op in (PLAN_CLEAR, PLAN_RESET):
+            counter.clear()
+        value = step.value if step.op == PLAN_WRITE else counter.register()
+        lines.append(plan_line(step, value))
+    for note in ("bins 0xfffe plus 3", "bins held at 0xffff", "windows held at 0xffff"):
+        assert note in notes, f"the plan never drives {note}"
+    print(f"  plan drives {', '.join(sorted(notes))}")
+    for what, count in coverage(case["raws"], configs).items():
+        assert count, f"the case has no {what}"
+        print(f"  {what}: {count}")
+
+    write_lines(folder / "stimulus.hex", stimulus_lines([beat for segment in segments for beat in segment]))
+    write_lines(folder / "sequence.hex", [f"{w:016x}" for w in model.sequence_words(entries)])
+    write_lines(folder / "registers.hex", [f"{index:02x} {address:04x} {data:08x}"
+                                           for index, config in enumerate(configs)
+                                           for address, data in config.registers()])
+    write_lines(folder / "expected.hex", expected_lines(result.words))
+    write_lines(folder / "counts.hex", [count_line(result.counts)])
+    write_lines(folder / "slots.hex", [line for segment in sorted(tables) for line in tables[segment]])
+    write_lines(folder / "plan.hex", lines)
+    print(f"  written in {time.time() - started:.1f} s")
+
+
+def builders(full_scale):
+    return {**CASE_BUILDERS, "full_scale": case_full_scale} if full_scale else CASE_BUILDERS
+
+
+def generate(target, full_scale):
+    for name, builder in builders(full_scale).items():
+        case = builder()
+        (write_plan_case if "plan" in case else write_case)(target / name, name, case)
+
+
+def compare(target, cases, full_scale):
     mismatches = []
-    for name in CASE_BUILDERS:
+    for name in builders(full_scale):
         generated = sorted(p.name for p in (target / name).iterdir())
         committed = sorted(p.name for p in (cases / name).iterdir()) if (cases / name).is_dir() else []
         if generated != committed:
@@ -289,19 +660,20 @@ def main():
     parser = argparse.ArgumentParser(description="Heron-CEC test vector generator")
     parser.add_argument("--check", action="store_true", help="regenerate and compare with the case folder")
     parser.add_argument("--cases", type=Path, default=CASES, help="case folder, tests/cases by default")
+    parser.add_argument("--full-scale", action="store_true", help="add the full-scale case of release 1.1")
     args = parser.parse_args()
     started = time.time()
 
     if args.check:
         with tempfile.TemporaryDirectory() as folder:
-            generate(Path(folder))
-            mismatches = compare(Path(folder), args.cases)
+            generate(Path(folder), args.full_scale)
+            mismatches = compare(Path(folder), args.cases, args.full_scale)
         for line in mismatches:
             print(f"  FAIL  {line}")
         print(f"check {'FAILED' if mismatches else 'passed'} in {time.time() - started:.1f} s")
         return 1 if mismatches else 0
 
-    generate(args.cases)
+    generate(args.cases, args.full_scale)
     print(f"generated in {time.time() - started:.1f} s")
     return 0
 

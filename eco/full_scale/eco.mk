@@ -1,0 +1,40 @@
+# Heron-CEC release 1.1 sources
+
+ECO_DIR     := eco/full_scale
+ECO_SRC     := build/eco/src
+ECO_STAMPS  := build/eco/stamps
+ECO_TREES   := rtl tb tests model design.json
+ECO_PATCHES := $(ECO_DIR)/rtl.patch $(wildcard $(ECO_DIR)/tb.patch)
+
+# Key the copy on the committed files, by name and blob id, and on the patches' names and content
+ECO_SOURCES_KEY := $(shell { git ls-tree -r HEAD -- $(ECO_TREES); echo $(ECO_PATCHES); cat $(ECO_PATCHES); } \
+	| sha256sum | cut -c1-16)
+ECO_SOURCES_STAMP := $(ECO_STAMPS)/sources-$(ECO_SOURCES_KEY)
+
+# A stamp stands only while the copy does
+$(if $(wildcard $(ECO_SRC)/design.json),,$(shell rm -f $(ECO_STAMPS)/sources-*))
+
+.PHONY: eco-sources
+
+eco-sources: $(ECO_SOURCES_STAMP)
+
+# Take the files from HEAD, not from the working tree, so that the patches always meet the committed sources
+$(ECO_SOURCES_STAMP):
+	@echo "eco-sources: key $(ECO_SOURCES_KEY)"
+	@git diff --quiet HEAD -- $(ECO_TREES) \
+		|| echo "eco-sources: uncommitted edits under $(ECO_TREES) are left out of the copy"
+	@rm -rf $(ECO_SRC) $(ECO_STAMPS)
+	@mkdir -p $(ECO_SRC) $(ECO_STAMPS)
+	@echo "eco-sources: copying $(ECO_TREES) from HEAD $$(git rev-parse --short HEAD) into $(ECO_SRC)"
+	@git archive --format=tar -o $(ECO_STAMPS)/sources.tar HEAD -- $(ECO_TREES)
+	@tar -x -f $(ECO_STAMPS)/sources.tar -C $(ECO_SRC) && rm $(ECO_STAMPS)/sources.tar
+	@for patch in $(ECO_PATCHES); do \
+		echo "eco-sources: applying $$patch"; \
+		patch -d $(ECO_SRC) -p1 --batch --fuzz=0 --no-backup-if-mismatch < $$patch > $(ECO_STAMPS)/patch.log 2>&1 || { \
+			sed 's/^/    /' $(ECO_STAMPS)/patch.log; \
+			echo "eco-sources: $$patch does not apply to the committed sources"; \
+			rm -rf $(ECO_SRC); exit 1; }; \
+		sed 's/^/    /' $(ECO_STAMPS)/patch.log; \
+	done
+	@touch $@
+	@echo "eco-sources: $(ECO_SRC) ready"

@@ -36,8 +36,8 @@ COUNTER_LIMIT = 0xFFFF
 LANES = 3
 FRAME = 16
 SLOT = 16
-BIN_COUNT_EDGE = 8
-WINDOW_COUNT_EDGE = 51
+BIN_COUNT_EDGE = 7
+WINDOW_COUNT_EDGE = 50
 
 FRAMING_COUNTERS = ("early_tlast", "missing_tlast", "tuser_in_segment", "extra_segment", "short_symbol")
 

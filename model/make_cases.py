@@ -406,11 +406,9 @@ def edge_profile(bins, flagged):
 
 
 def clear_offsets(profile):
-    # Take even edges only. The bench starts each segment on an even edge, and a clear lands one edge after a
-    # rising edge of s_axil_aclk, which is odd.
     bins, windows = profile[:, 0], profile[:, 1]
     last_bins = int(np.nonzero(bins)[0].max())
-    edges = range(0, len(profile) - 1, 2)
+    edges = range(len(profile) - 1)
     bins_only = [e for e in edges if model.SLOT <= e < model.WINDOW_COUNT_EDGE - 1 and bins[e] and bins[e + 1]]
     both = [e for e in edges if bins[e] and bins[e + 1] and windows[e] and windows[e + 1]]
     windows_only = [e for e in edges if e > last_bins and windows[e] and windows[e + 1]]

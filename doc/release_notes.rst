@@ -1,6 +1,20 @@
 Heron-CEC release notes
 =======================
 
+After release 1.0.2
+-------------------
+
+No release was made, because the layout did not change. From ``9b18261`` on, the flow gives release 1.0.2's
+databases wherever and however it is started. Scan stitching removed the ``scan_out`` tie cells in an order that
+followed memory addresses, so the database's free ids, and every stage from resizing on, changed with the lengths
+of the build path and of the environment; it now removes them in an order fixed by net id, the order that the
+release build took. A build at ``9b18261`` from another folder, started another way, repeated every stage
+database and the views and ended in SIGNOFF PASS (``rebuild_1_0_2.rst`` in the run records).
+
+The LEF and Liberty headers now name the sha1 of the database that the views were written from, in place of the
+stage keys. The committed views differ from ``66d70f4``'s in that header line alone. The pin table of the
+integration guide was written again from the release database; it had kept the pin positions of an earlier build.
+
 Release 1.0.2
 -------------
 

@@ -51,7 +51,7 @@ STAGE_RESULTS := synth:1_synth.odb floorplan:2_floorplan.odb global_place:3_3_pl
 $(foreach stage,$(STAGE_RESULTS),$(if $(wildcard $(RESULTS)/$(lastword $(subst :, ,$(stage)))),,\
 	$(shell rm -f $(STAMPS)/$(firstword $(subst :, ,$(stage)))-*)))
 
-.PHONY: synth floorplan global_place place cts global_route route final eco report image routed-image check check-selftest keys \
+.PHONY: synth floorplan global_place place cts global_route route final eco report image routed-image summary-image check check-selftest keys \
 	stage-hashes
 
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
@@ -207,6 +207,15 @@ routed-image: final
 		$(OPENROAD) -no_splash -exit $(FLOW)/scripts/layout_image.tcl > $(WORK)/routed_image.log 2>&1 \
 		|| { tail -20 $(WORK)/routed_image.log; exit 1; }
 	@test -s $(WORK)/heron_cec_routed.png || { echo "image: no picture written"; exit 1; }
+
+# Small picture for the README: macros, cells by unit and the clock spine's wires on M6 and M7, from the ECO stage's
+# final database
+summary-image: eco
+	@echo "image: $(WORK)/heron_cec.png"
+	HERON_ODB=$(ECO_RESULTS)/6_final.odb HERON_IMAGE=$(WORK)/heron_cec.png HERON_SPINE=1 HERON_RESOLUTION=0.36 \
+		QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit $(FLOW)/scripts/layout_image.tcl > $(WORK)/summary_image.log 2>&1 \
+		|| { tail -20 $(WORK)/summary_image.log; exit 1; }
+	@test -s $(WORK)/heron_cec.png || { echo "image: no picture written"; exit 1; }
 
 # Placed-design checks for CI
 CHECK_ODB := $(RESULTS)/3_place.odb

@@ -129,12 +129,20 @@ with the flow's ``do-3_1_place_gp_skip_io`` step and the committed configuration
 
 Nine runs gave the release's output, whatever the thread count, the load or the address layout. On this machine
 the stage repeats exactly, and it does not depend on the thread count, so it is not a run-to-run effect and not a
-thread-count effect. The rebuild's different output from an equal input then comes from its host: this machine is
-AMD family 25 model 1 with the flags AVX2, FMA, SHA and VAES, OpenROAD's binary ``612d115f42d6b5f4`` (sha256,
-first 16 characters), libm ``210e35f5770639fc`` and glibc 2.41. The rebuild's record does not give its CPU model or
-binary checksums, so which of them differs is not known. ``scan_stitch.tcl`` orders flops by database order and
-Tcl sorts only, and global placement reads no setting that the project can pin further (its thread count is
-already pinned and does not matter here). No cause in the project's own scripts was found, and none was fixed.
+thread-count effect. This record concluded that the rebuild's different output from an equal input came from its
+host (AMD family 25 model 1 with the flags AVX2, FMA, SHA and VAES, OpenROAD's binary ``612d115f42d6b5f4``, libm
+``210e35f5770639fc`` and glibc 2.41 here), and that ``scan_stitch.tcl`` ordered flops by database order and Tcl
+sorts only, so that no cause in the project's own scripts was found.
+
+That conclusion does not hold (``runs/rebuild_1_0_2.rst``). A build of 1.0.2 on a host with the fingerprint above
+gave this rebuild's ``3_1_place_gp_skip_io`` (``c898113d1875c444cb2a``) and its placement databases through
+``3_6_place_repair_timing`` byte for byte, so the host was not the cause. The cause is in ``scan_stitch.tcl``: it
+sorted the tie nets of ``scan_out`` by their handles, whose text orders them by memory address, so the order in
+which it removed the tie cells, and with it the free object ids that later stages take, followed the lengths of
+the environment and of the build folder's path.
+Every run above was started the same way from the same folders, which is why all nine agreed. In the first
+placement step the two outputs hold the same instances, nets, connections and locations; only the databases' free
+lists differ.
 
 From this record on, each flow stage writes the host it ran on to ``build/flow/host.log`` (CPU model, family,
 model, a hash of the CPU flags, core count, thread count, and sha256 of the OpenROAD and Yosys binaries and of libm),

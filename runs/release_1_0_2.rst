@@ -182,7 +182,7 @@ earlier (290.6 ps at SS against 298.9 ps in 1.0.1's sign-off). The worst setup p
 ``s_axis_tvalid`` into ``u_ingress`` in 1.0.1, from ``m_axis_tready`` into ``u_tap_buffer`` now. The capture
 registers' own arrivals were not read, so how much of the loss each part of the tree took is not shown. Hold at FF
 gained 3.8 ps on the same path as in 1.0.1, from ``u_grid.store_beat[3]`` into grid SRAM 3's write data
-(``wd_in[131]``), whose clock pin now comes 29 ps earlier at SS. HOLDPATH
+(``wd_in[131]``), whose clock pin now comes 29 ps earlier at SS.
 
 Release
 -------

@@ -292,3 +292,25 @@ has a record in this folder.
      - 0 router markers, 0 beyond a stock block's
      - 29,459 (46.4%)
      - ``release_1_0_2.rst``
+   * - First placement step under eleven start conditions, before and after the tie-cell order fix
+     - ``81e4716`` and ``9b18261``
+     - ``3_1_place_gp_skip_io`` alone: before, five of ten changed conditions gave ``c898113d``; after, all eleven
+       gave the release's ``aee833cc``
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - not run
+     - not read
+     - ``rebuild_1_0_2.rst``
+   * - Rebuild of 1.0.2 started elsewhere: ``make signoff``
+     - ``9b18261``
+     - whole flow, views, final checks and sign-off: SIGNOFF PASS, ``rebuilt`` passing; every stage database equal
+       to the release build's but the global-route file
+     - +14.1 (sign-off)
+     - 0
+     - +6.4 (FF)
+     - 0 on M2 to M7
+     - 0 router markers, 0 beyond a stock block's
+     - 29,459 (46.4%)
+     - ``rebuild_1_0_2.rst``

@@ -11,6 +11,15 @@ proc heron_draw { path } {
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
+  if { [info exists ::env(HERON_SPINE)] } {
+    gui::set_display_controls "Layers/*" visible false
+    gui::set_display_controls "Layers/M6" visible true
+    gui::set_display_controls "Layers/M7" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Clock" visible true
+    gui::set_display_controls "Misc/Instances/Names" visible false
+  }
   if { [info exists ::env(HERON_WIRES)] } {
     gui::set_display_controls "Layers/*" visible true
     gui::set_display_controls "Shape Types/Routing/*" visible true
@@ -28,7 +37,7 @@ proc heron_draw { path } {
     incr group
   }
   gui::fit
-  save_image -resolution 0.25 $path
+  save_image -resolution [expr { [info exists ::env(HERON_RESOLUTION)] ? $::env(HERON_RESOLUTION) : 0.25 }] $path
 }
 
 puts "image: drawing [llength [[ord::get_db_block] getInsts]] instances"

@@ -7,21 +7,17 @@ streams the windows in block floating point (7-bit I/Q with a shared exponent) t
 tracker moves each user's window to the power peak of the previous symbol. The block, `heron_cec`, is hardened flat
 in ASAP7 at 1.125 GHz (889 ps, SS, 0.63 V, 100 C) with ten SRAM macros.
 
-![Routed layout](runs/heron_cec_routed.png)
+![Layout of release 1.0.2: macros, cells by unit and the clock spine on M6 and M7](runs/heron_cec.png)
+
+The picture shows the ECO stage's final database of release 1.0.2, drawn by `make -C flow summary-image`: the ten
+SRAM macros, the cells coloured by unit and the clock spine's wires on M6 and M7. `runs/heron_cec_routed.png` shows
+every signal wire at full size.
 
 ## Targets
 
-The block is signed off and released as 1.0.2 at `66d70f4`. Release 1.0.2 keeps 1.0.1's synthesis, floorplan,
-placement, clock tree and global route, and routes the clock spine nets with a rule of twice the spacing on M6 and
-M7, which took the insertion at SS from 331.1 to 318.5 ps (`runs/release_1_0_2.rst`). Its layout was built from the
-detailed route on with `make -C flow final NUM_CORES=8` at `baff45f`, on global-route databases equal to the release
-build of 1.0.1; the ECO stage and `make views NUM_CORES=8` ran at `8e6e5c1`, and `627cafa` commits the views. In a
-clean checkout of `627cafa`, `make signoff NUM_CORES=8` ended in SIGNOFF PASS with `rebuilt` passing and the
-project's own checks passing on the same database. Every figure below comes from that run. In clean checkouts of
-the release commit `66d70f4`, which adds the record and documents, `make signoff NUM_CORES=8` gave the same verdict
-with `runs/signoff.csv` unchanged, and `signoff run --release` ended in SIGNOFF PASS with 30 groups passed, record
-included; the two ran side by side. Release 1.0.1's figures
-are in `runs/release_1_0_1.rst`, and 1.0's in `runs/closing_pass.rst`.
+Release 1.0.2 is signed off at `66d70f4`. Every figure below comes from `make signoff NUM_CORES=8` in a clean
+checkout of `627cafa`, which commits its views and ended in SIGNOFF PASS. A build of the flow at `9b18261`, started from another folder and another way, gave the same databases and views and also ended in SIGNOFF PASS (`runs/rebuild_1_0_2.rst`). Earlier releases'
+figures are in `doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -46,90 +42,57 @@ are in `runs/release_1_0_1.rst`, and 1.0's in `runs/closing_pass.rst`.
 | Coverage (lines, branches) | 90% | 92.7%, 92.7% | `signoff run` | `627cafa` |
 | Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | SIGNOFF PASS: 29 groups passed; frozen, antenna, levels, faults and record not applicable | `signoff run --record` in `make signoff` | `627cafa` |
 
+## Signed off
+
+- Release 1.0.2, commit `66d70f4`: `make signoff` and `signoff run --release` in clean checkouts ended in SIGNOFF
+  PASS (`runs/release_1_0_2.rst`). Releases 1.0 (`b7ee22a`) and 1.0.1 (`3bbc71f`) are recorded in
+  `runs/closing_pass.rst` and `runs/release_1_0_1.rst`.
+- The committed views in `views/` are 1.0.2's. Their header names the sha1 of the database they were written from.
+
 ## How far a rebuild repeats
 
-- On a second machine of the same kind, with none of the earlier build folders, `make signoff NUM_CORES=8` in a
-  fresh clone at `9e58a22` (the release's build inputs) with an empty build folder gave byte-equal databases from
-  synthesis through the final database (`6_final.odb`), with the release's router markers at every iteration and
-  the release's ECO lines. Its hand-off views equal the committed ones but for the header line that named the
-  build's commit; that line made `rebuilt` fail on the LEF, and the header now names the stage keys instead. That
-  run was stopped at its sign-off run to free memory for the next build. `make signoff NUM_CORES=8` in a clean clone
-  of the release commit `3bbc71f` on the same build, with its views written again, then ended in SIGNOFF PASS with
-  `rebuilt` passing, the final checks passing and `runs/signoff.csv` unchanged (`runs/rebuild_1_0_1.rst`).
-- On the first machine, a second build of 1.0.1 from an empty build folder in another checkout (`8f81e34`) gave the
-  same databases, and a flow GDS equal but for its date stamps (`runs/release_1_0_1.rst`). In both comparisons the
-  global-route file differs while its routing is the same: the same cells, guides (in the same order) and
-  connections on the first machine, and on the second the same wire and a byte-equal detailed route read from it.
-  Global placement gave the same output in nine runs at 4, 8 and 12 threads, under load, and with address-space
-  randomization off (`runs/rebuild_1_0.rst`).
-- On a third machine, a rebuild of 1.0 from the same inputs parted from the release at the first global placement,
-  and its views failed `rebuilt`. The cause was not found: the stage repeats on both machines above whatever the
-  threads, load or addresses, and that rebuild's record gives neither its CPU model nor its binaries' checksums.
-  Each flow stage now writes its host to `build/flow/host.log`, and `make -C flow stage-hashes` lists each stage
-  database's sha1, so the next comparison can tell host from input.
+- The flow now gives the release's databases wherever and however it is started. A fresh clone of `9b18261` in
+  another folder, with its build folder at another path, started from a pseudo-terminal with a minimal environment
+  and `LANG=C`, gave every stage database from synthesis to the ECO stage byte-equal to the release build's (the
+  global-route file aside, whose detailed route is byte-equal), the committed LEF and Liberty views byte for byte,
+  and SIGNOFF PASS with `rebuilt` passing (`runs/rebuild_1_0_2.rst`).
+- Before `9b18261`, scan stitching removed its tie cells in an order that followed memory addresses, so the
+  databases changed from the first placement step on with the lengths of the build path and the environment. The
+  rebuilds of 1.0 and of 1.0.2 that failed `rebuilt` parted there; the host was not the cause
+  (`runs/rebuild_1_0.rst`).
+- Every build compared so far ran on hosts with one fingerprint (`build/flow/host.log`); no other CPU or binary has
+  been tried.
 
 ## Status
 
-RTL is frozen at `1e0bae4`; from there on an RTL change cites a report, a review or a failing test. The outline is
-frozen at a 275.832 x 230.040 um core (63,452 um2) in a 280.152 x 234.360 um die (65,656 um2), sized from the first
-pass's routed cell area at 47% utilization in a 1.2:1 rectangle. `signoff/pending` is empty.
+RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pending` is empty.
 
-- Closed: the specification, interface and review table; the bit-exact model and its vectors; the full RTL with
-  LANES = 4 and all ten macros; the testbench; the four-state run; scan with 16 chains, `scan_en` timed in mode
-  `shift`; the layout of the frozen design to GDS; the clock spine held on M6 and M7 by guides of its own, with its
-  check (`runs/spine_1_0_1.rst`), and routed with twice the spacing (`runs/release_1_0_2.rst`); the routed-database
-  ECO stage; the hand-off views with their check and the integration guide (`doc/integration.rst`); sign-off of
-  1.0.2 (`runs/release_1_0_2.rst`) with 31.5 ps of insertion margin; the comparison of a rebuild of 1.0 on another
-  host (`runs/rebuild_1_0.rst`) and of 1.0.1 on a second machine, which repeated the release and passed sign-off
-  (`runs/rebuild_1_0_1.rst`).
-- Release 1.0 is commit `b7ee22a` (`runs/closing_pass.rst`), release 1.0.1 is commit `3bbc71f`, and release 1.0.2
-  is commit `66d70f4`; their notes are `doc/release_notes.rst`. The hand-off views are in `views/` and `make views`.
-- CI (`.ci/run`, `make -j 4 ci`) passed at `9c84c3b` on a fresh clone with an empty HOME in 1,075 s (17.9 min),
-  within the requirements' aim of 20 minutes, with the ECO stage, the views and `make signoff` running beside it.
-  At `b560570`, alone on the machine, it took 1,025 s. At `66d70f4` (release 1.0.2) it passed in 1,763 s
-  (29.4 min) on a fresh clone with an empty HOME, beside two whole sign-off runs at 8 cores each; its time alone
-  was not measured there.
-- Open: 1.0.2 has been built once, on this machine; no second build of it has been compared. Its global route and
-  everything before are the databases that repeated on two machines.
-- Fixed after 1.0.1: the views' header named the last commit under `rtl/` and `flow/`, so a rebuild at a later
-  commit that changed only an unread script failed `rebuilt` on the LEF's header line; it now names the stage keys
-  (`runs/rebuild_1_0_1.rst`).
+- Closed: everything that release 1.0.2 signs off, and the cause of the rebuilds that parted from the release
+  (`runs/rebuild_1_0_2.rst`).
+- Open: release 1.1, the `FULL_SCALE` register as an ECO on the routed database. Its interface, plan and review
+  (design review E-1 to E-10), the model's counts and vectors, and the RTL and bench patches (`eco/full_scale/`)
+  are in. With `make -f eco/full_scale/eco.mk eco-sources` and `make -f tb/bench.mk bench` in `build/eco/src`,
+  all 11 bench tests passed on the patched RTL at `1fc06ef`, `test=full_scale` included. The netlist change,
+  placement, route, closure, the ECO's sign-off configuration, CI on it, views and release are not done.
+- CI (`.ci/run`, `make -j 4 ci`) passed at `24ff3a5` on a fresh clone with an empty HOME in 1,347 s (22.5 min),
+  alone on the machine, over the requirements' aim of 20 minutes. At `b560570` it took 1,025 s alone; which steps
+  grew since was not measured.
 
 ## Known weaknesses
 
-- Four drawn mutants survive, within the bars. Two force a clock gate open (the grid reader's and the tracker
-  pipeline's) and change only power; the bench may not look inside the design, so no port shows them. One stops
-  the 32-bit symbol timer from saturating, which shows only after 2^32 cycles in one symbol. One moves the sequence
-  store's request capture by a cycle, which no input sequence can observe, since a new request waits for the last
-  acknowledge.
-- No bench case drives a quantizer exponent of 6 or 7 through the RTL; the 48-bin input keeps taps under about
-  2,200. The model's width check sweeps every 13-bit value.
-- The tracker (18,800 cells) and the IDFT (27,200) are far above the plan's estimates; the tracker's register
-  files pay a multiplexer per bit because ASAP7 has no enable flip-flop.
-- Hold repair added 4,413 buffers after the tree and 1,437 at global route, mostly on scan links at the 15 ps
-  margin.
-- The four-state run covers one segment and one user, without backpressure or framing errors, and runs on RTL only.
-  Its testbench repeats the main bench's port list and AXI4-Lite tasks.
-- The SRAMs have typical timing and power views only, and no layout: paths and power through them are estimates,
+- Four drawn mutants survive, within the bars: two clock gates forced open (power only), the 32-bit symbol timer's
+  saturation (seen only after 2^32 cycles) and a sequence-store capture that no input can observe.
+- No bench case drives a quantizer exponent of 6 or 7 through the RTL. The model's width check sweeps every value.
+- The four-state run covers one segment and one user, on RTL only.
+- The SRAMs have typical timing and power views only and no layout, so paths and power through them are estimates,
   and routing, DRC and LVS read them as black boxes.
-- The ECO stage repairs only by threshold-voltage swaps (`HERON_ECO_ADD_CELLS = 0`). Upsizing and hold buffers
-  need a detailed route, and OpenROAD's detailed router builds a worker for every tile of the die even for a few
-  changed nets, so an ECO route costs about a full route's memory (27 GB at 10% of its first iteration at 4
-  threads) and was not finished (`runs/eco_incremental.rst`).
-- Inside an openroad session, a cell swap either stops the program (without incremental global routing) or takes
-  the wires off the cell's nets (with it). The ECO stage therefore lists its swaps and applies them with
-  `flow/scripts/eco_apply.py` in an odb database outside any session (`runs/closing_pass.rst`).
-- Hold slack at FF is +6.4 ps on the signed-off database. The ECO's swaps reach about 8 ps each on the SRAM
-  write-data paths, which set hold at FF in 1.0.1 (+2.6 ps), when grid SRAM 3's clock pin was the block's latest
-  sink.
-- The detailed router takes the spine's guides as a cost, not a bound. Routed alone, every trial left one or two of
-  the 45 spine nets with a leg on M4 or M5; in the full design none was left, but a future build could be, and the
-  spine check would then fail it (`runs/spine_1_0_1.rst`).
-- The views' per-mode SDCs are the block's own sign-off constraints written after the tree, and name registers
-  inside the block. No separate SDC for the top level is written; `doc/integration.rst` gives the port budgets.
-- Detailed routing of the flat block takes 1.4 to 2.1 hours at 8 threads and 40 to 42 GB, and a whole sign-off run
-  about 36 minutes at 8 cores.
-- A build on a host unlike the two that repeated it may not repeat this one; one such host parted at global placement (see above).
+- The ECO stage repairs only by threshold-voltage swaps. Added cells need a detailed route of the whole die (about
+  1.5 hours and 40 GB here), which the stage has not finished (`runs/eco_incremental.rst`).
+- Hold at FF is +6.4 ps, on grid SRAM 3's write data.
+- The detailed router takes the spine's guides as a cost, not a bound. A build could leave a spine net on M4 or M5,
+  and `make check-spine` would then fail it.
+- The views' SDCs are the block's own sign-off constraints; no top-level SDC is written (`doc/integration.rst`).
+- A whole build takes about 3.5 hours at 8 threads, most of it detailed routing at 40 to 42 GB.
 
 ## Using the repository
 
@@ -157,6 +120,8 @@ and runs the four-state simulation with its failing copy.
 | `make views-commit` | copy the LEF and Liberty views, with their headers, into `views/` |
 | `make final-checks` | the floorplan, clock-tree, central-network, scan, four-state, views and clock-spine checks on the final database, each with its self-test |
 | `make check-spine` | the trunk, feed and tap nets of the clock on M6 and M7 in the final database, with `make check-spine-selftest` |
+| `make -C flow summary-image` | the README's picture, from the ECO stage's final database |
+| `flow/scripts/repeat_place_matrix.sh` | the first placement step under eleven start conditions, each in an empty folder (`flow/scripts/repeat_place.sh` runs one) |
 | `make -C flow stage-hashes` | the sha1 of each stage database, to compare two builds; each stage also writes its host to `build/flow/host.log` |
 | `make signoff` | every result from a clean checkout, the views, the final checks and the sign-off command |
 

@@ -16,8 +16,9 @@ every signal wire at full size.
 ## Targets
 
 Release 1.0.2 is signed off at `66d70f4`. Every figure below comes from `make signoff NUM_CORES=8` in a clean
-checkout of `627cafa`, which commits its views and ended in SIGNOFF PASS. A build of the flow at `9b18261`, started from another folder and another way, gave the same databases and views and also ended in SIGNOFF PASS (`runs/rebuild_1_0_2.rst`). Earlier releases'
-figures are in `doc/release_notes.rst`.
+checkout of `627cafa`, which commits its views and ended in SIGNOFF PASS. A build of the flow at `9b18261`,
+started from another folder and another way, gave the same databases and views and also ended in SIGNOFF PASS
+(`runs/rebuild_1_0_2.rst`). Earlier releases' figures are in `doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|

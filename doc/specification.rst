@@ -701,8 +701,10 @@ The new logic
   a write of 0x034 writes no register. In the netlist the engine's idle state is ``engine[0]`` set, and every flop
   gives only QN.
 
-The plan adds about 400 cells: 35 flip-flops, about 140 cells of limit detection, about 120 of counters and
-saturation, and about 100 on the read and response paths. The ECO's sign-off allows twice that.
+The counting logic alone, synthesized with the start release's synthesis settings
+(``make -f eco/full_scale/eco.mk eco-synth``), has 334 cells, 35 of them flip-flops (``DFFHQNx1``, which the ECO
+swaps for ``SDFHx1`` as the flow's scan replacement does) and 68 inverters. The read and response paths add about
+100 more, so the plan counts about 450 cells. The ECO's sign-off allows twice that.
 
 Where the cells go, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -38,3 +38,27 @@ $(ECO_SOURCES_STAMP):
 	done
 	@touch $@
 	@echo "eco-sources: $(ECO_SRC) ready"
+
+# New logic alone, synthesized with the start release's synthesis settings
+ECO_SYNTH := build/eco/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH)/results/asap7/heron_full_scale/base/1_2_yosys.v
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_SYNTH)/synth-$(ECO_SOURCES_KEY)
+
+$(ECO_SYNTH)/synth-$(ECO_SOURCES_KEY): $(ECO_SOURCES_STAMP)
+	@rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
+	@echo "create_clock -name clk -period 889 [get_ports clk]" > $(ECO_SYNTH)/full_scale.sdc
+	@echo "eco-synth: heron_full_scale with flow/config.mk's synthesis settings"
+	$(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+		WORK_HOME=$(abspath $(ECO_SYNTH)) NUM_CORES=$(or $(NUM_CORES),8) \
+		'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*' \
+		HERON_RTL=$(abspath $(ECO_SRC)/rtl/heron_full_scale.sv) DESIGN_NAME=heron_full_scale \
+		DESIGN_NICKNAME=heron_full_scale SDC_FILE=$(abspath $(ECO_SYNTH)/full_scale.sdc) \
+		HERON_FLOORPLAN=$(abspath $(ECO_SYNTH)/floorplan) synth > $(ECO_SYNTH)/synth.log 2>&1 \
+		|| { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	@test -s $(ECO_SYNTH_NETLIST) || { echo "eco-synth: no netlist written"; exit 1; }
+	@echo "eco-synth: $$(grep -o '[A-Za-z0-9]*_ASAP7_75t_[LRS]*' $(ECO_SYNTH_NETLIST) | wc -l) cells," \
+		"$$(grep -c '^ *DFF' $(ECO_SYNTH_NETLIST)) flip-flops in $(ECO_SYNTH_NETLIST)"
+	@touch $@

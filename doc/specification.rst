@@ -714,7 +714,9 @@ Where the cells go, clocks and scan
   is moved, resized or removed; hold and slew repair of the new nets adds buffers only.
 - Every new flop is a scan flop (``SDFHx1``) on ``clk``, the core clock, hung on a leaf net of the core tree that
   drives ungated registers, near the flop. The tree was built with clusters of up to 20 sinks, and many leaves are
-  full, so at most 4 new flops go on one leaf, and only on a leaf whose slew and arrival at SS leave room. The
+  full (of the 24 ungated leaves nearest the three areas, 23 hold 20 sinks and one holds 9, from
+  ``make -f eco/full_scale/eco.mk eco-points``), so at most 4 new flops go on one leaf, and only on a leaf whose
+  slew and arrival at SS leave room. The
   clock check runs again at SS and FF on the ECO database. Hold and slew repair may buffer the new nets and the
   existing nets whose timing the ECO changes, never the tree.
 - Each new flop is stitched into the core chain whose strip holds it, between two flops that follow each other in

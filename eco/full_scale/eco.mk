@@ -62,3 +62,15 @@ $(ECO_SYNTH)/synth-$(ECO_SOURCES_KEY): $(ECO_SOURCES_STAMP)
 	@echo "eco-synth: $$(grep -o '[A-Za-z0-9]*_ASAP7_75t_[LRS]*' $(ECO_SYNTH_NETLIST) | wc -l) cells," \
 		"$$(grep -c '^ *DFF' $(ECO_SYNTH_NETLIST)) flip-flops in $(ECO_SYNTH_NETLIST)"
 	@touch $@
+
+# Registers, D and QN nets and nearby ungated clock leaves of the start database
+ECO_START_ODB := build/flow/results/asap7/heron_cec/eco/6_final.odb
+
+.PHONY: eco-points
+
+eco-points:
+	@test -s $(ECO_START_ODB) || { echo "eco-points: $(ECO_START_ODB) is missing; run make -C flow eco first"; exit 1; }
+	@mkdir -p build/eco
+	openroad -no_init -threads 1 -python -exit eco/full_scale/points.py --odb $(ECO_START_ODB) > build/eco/points.txt 2>&1 \
+		|| { tail -5 build/eco/points.txt; exit 1; }
+	@grep -E "^(leaf|points)" build/eco/points.txt

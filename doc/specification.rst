@@ -701,10 +701,13 @@ The new logic
   a write of 0x034 writes no register. In the netlist the engine's idle state is ``engine[0]`` set, and every flop
   gives only QN.
 
-The counting logic alone, synthesized with the start release's synthesis settings
-(``make -f eco/full_scale/eco.mk eco-synth``), has 334 cells, 35 of them flip-flops (``DFFHQNx1``, which the ECO
-swaps for ``SDFHx1`` as the flow's scan replacement does) and 68 inverters. The read and response paths add about
-100 more, so the plan counts about 450 cells. The ECO's sign-off allows twice that.
+Both parts are synthesized alone with the start release's synthesis settings
+(``make -f eco/full_scale/eco.mk eco-synth``). The counting module from the patched RTL has 334 cells, 35 of them
+flip-flops (``DFFHQNx1``, which the ECO swaps for ``SDFHx1`` as the flow's scan replacement does) and 68
+inverters. The read-path hook-up (``eco/full_scale/hookup.sv``, which takes the flops' QN nets, since the scan
+flops have no Q) has 71 cells. With hold and slew buffers the plan counts about 450 cells, and the ECO's sign-off
+allows twice that. The hook-up's equivalence with the patched register block rests on the sign-off's ``equiv``
+of the final netlist, which has not run yet.
 
 Where the cells go, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -73,8 +73,10 @@ RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pendi
 - Open: release 1.1, the `FULL_SCALE` register as an ECO on the routed database. Its interface, plan and review
   (design review E-1 to E-10), the model's counts and vectors, and the RTL and bench patches (`eco/full_scale/`)
   are in. With `make -f eco/full_scale/eco.mk eco-sources` and `make -f tb/bench.mk bench` in `build/eco/src`,
-  all 11 bench tests passed on the patched RTL at `1fc06ef`, `test=full_scale` included. The netlist change,
-  placement, route, closure, the ECO's sign-off configuration, CI on it, views and release are not done.
+  all 11 bench tests passed on the patched RTL at `1fc06ef`, `test=full_scale` included. `eco-synth` synthesizes
+  the new logic with the start release's settings (334 cells for the counters, 71 for the read-path hook-up) and
+  `eco-points` lists its connection points in the start database. The netlist change itself, placement, route,
+  closure, the ECO's sign-off configuration, CI on it, views and the release are not done.
 - CI (`.ci/run`, `make -j 4 ci`) passed at `24ff3a5` on a fresh clone with an empty HOME in 1,347 s (22.5 min),
   alone on the machine, over the requirements' aim of 20 minutes. At `b560570` it took 1,025 s alone; which steps
   grew since was not measured.

@@ -706,8 +706,14 @@ Both parts are synthesized alone with the start release's synthesis settings
 flip-flops (``DFFHQNx1``, which the ECO swaps for ``SDFHx1`` as the flow's scan replacement does) and 68
 inverters. The read-path hook-up (``eco/full_scale/hookup.sv``, which takes the flops' QN nets, since the scan
 flops have no Q) has 71 cells. With hold and slew buffers the plan counts about 450 cells, and the ECO's sign-off
-allows twice that. The hook-up's equivalence with the patched register block rests on the sign-off's ``equiv``
-of the final netlist, which has not run yet.
+allows twice that.
+
+``make -f eco/full_scale/eco.mk eco-hookup-proof`` opens up the start and the patched register blocks, with every
+flip-flop as a free state input, and proves with Yosys's SAT solver that the start block's next state passed
+through the hook-up equals the patched block's for every register (86 terms), over every state and input. The
+same proof fails on a copy of the hook-up without the rule that a complete write goes first. It reads the hook-up
+on the registers' true values (the engine's idle state taken as the RTL's encoding), so the final netlist's
+equivalence, with the netlist's own encoding, still rests on the sign-off's ``equiv``, which has not run yet.
 
 Where the cells go, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -79,3 +79,24 @@ eco-points:
 	openroad -no_init -threads 1 -python -exit eco/full_scale/points.py --odb $(ECO_START_ODB) > build/eco/points.txt 2>&1 \
 		|| { tail -5 build/eco/points.txt; exit 1; }
 	@grep -E "^(leaf|points)" build/eco/points.txt
+
+# Prove the read-path hook-up against the patched register block, and see the proof fail without the rule that
+# a complete write goes ahead of a read
+ECO_PROOF := build/eco/hookup_proof
+
+.PHONY: eco-hookup-proof
+
+eco-hookup-proof: $(ECO_SOURCES_STAMP)
+	@rm -rf $(ECO_PROOF) && mkdir -p $(ECO_PROOF)
+	@git show HEAD:rtl/heron_regs.sv > $(ECO_PROOF)/start_regs.sv
+	python3 eco/full_scale/hookup_proof.py --start $(ECO_PROOF)/start_regs.sv --patched $(ECO_SRC)/rtl/heron_regs.sv \
+		--hookup $(ECO_DIR)/hookup.sv --out $(ECO_PROOF)/proof
+	@sed 's/ \&\& !write_pair \&\& / \&\& /' $(ECO_DIR)/hookup.sv > $(ECO_PROOF)/hookup_damaged.sv
+	@if cmp -s $(ECO_DIR)/hookup.sv $(ECO_PROOF)/hookup_damaged.sv; then \
+		echo "eco-hookup-proof: the damage found nothing to change"; exit 1; fi
+	@if python3 eco/full_scale/hookup_proof.py --start $(ECO_PROOF)/start_regs.sv --patched $(ECO_SRC)/rtl/heron_regs.sv \
+		--hookup $(ECO_PROOF)/hookup_damaged.sv --out $(ECO_PROOF)/damaged 2>&1 | tee $(ECO_PROOF)/damaged.txt \
+		| grep -q "model found\|a state and input"; then \
+		echo "eco-hookup-proof: the damaged hook-up failed, as it must"; \
+	else \
+		echo "eco-hookup-proof: the damaged hook-up was not caught"; exit 1; fi

@@ -701,12 +701,14 @@ The new logic
   a write of 0x034 writes no register. In the netlist the engine's idle state is ``engine[0]`` set, and every flop
   gives only QN.
 
-Both parts are synthesized alone with the start release's synthesis settings
-(``make -f eco/full_scale/eco.mk eco-synth``). The counting module from the patched RTL has 334 cells, 35 of them
-flip-flops (``DFFHQNx1``, which the ECO swaps for ``SDFHx1`` as the flow's scan replacement does) and 68
-inverters. The read-path hook-up (``eco/full_scale/hookup.sv``, which takes the flops' QN nets, since the scan
-flops have no Q) has 71 cells. With hold and slew buffers the plan counts about 450 cells, and the ECO's sign-off
-allows twice that.
+Both parts are synthesized together, alone, with the start release's synthesis settings
+(``make -f eco/full_scale/eco.mk eco-synth``), behind a wrapper (``eco/full_scale/eco_top.sv``) whose inputs are
+the start netlist's nets: the registers' QN nets, since the scan flops have no Q, and the response registers' old
+D nets. Synthesis folds the inversions into the new gates. The result has 385 cells, 35 of them flip-flops
+(``DFFHQNx1``, which the ECO swaps for ``SDFHx1`` as the flow's scan replacement does, named
+``u_full_scale.bin_count[0]`` and so on, as in a synthesis of the patched RTL) and 60 inverters. Apart, the
+counting module has 334 cells and the read-path hook-up (``eco/full_scale/hookup.sv``) 71. With hold and slew
+buffers the plan counts about 450 cells, and the ECO's sign-off allows twice that.
 
 ``make -f eco/full_scale/eco.mk eco-hookup-proof`` opens up the start and the patched register blocks, with every
 flip-flop as a free state input, and proves with Yosys's SAT solver that the start block's next state passed

@@ -39,11 +39,12 @@ $(ECO_SOURCES_STAMP):
 	@touch $@
 	@echo "eco-sources: $(ECO_SRC) ready"
 
-# New logic alone, synthesized with the start release's synthesis settings: the counting module from the patched
-# sources and the read-path hook-up between the response registers' old D nets and their D pins
+# Everything the ECO adds, synthesized alone with the start release's synthesis settings: the counting module
+# from the patched sources and the read-path hook-up, behind the inputs that the start netlist offers
 ECO_SYNTH := build/eco/synth
-ECO_SYNTH_MODULES := heron_full_scale:$(ECO_SRC)/rtl/heron_full_scale.sv heron_full_scale_hookup:$(ECO_DIR)/hookup.sv
-ECO_SYNTH_KEY := $(shell cat $(ECO_DIR)/hookup.sv | sha256sum | cut -c1-16)
+ECO_SYNTH_FILES := $(ECO_SRC)/rtl/heron_full_scale.sv $(ECO_DIR)/hookup.sv $(ECO_DIR)/eco_top.sv
+ECO_SYNTH_NETLIST := $(ECO_SYNTH)/results/asap7/heron_full_scale_eco/base/1_2_yosys.v
+ECO_SYNTH_KEY := $(shell cat $(ECO_DIR)/hookup.sv $(ECO_DIR)/eco_top.sv | sha256sum | cut -c1-16)
 
 .PHONY: eco-synth
 
@@ -51,21 +52,17 @@ eco-synth: $(ECO_SYNTH)/synth-$(ECO_SOURCES_KEY)-$(ECO_SYNTH_KEY)
 
 $(ECO_SYNTH)/synth-$(ECO_SOURCES_KEY)-$(ECO_SYNTH_KEY): $(ECO_SOURCES_STAMP)
 	@rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
-	@echo "create_clock -name clk -period 889 [get_ports -quiet clk]" > $(ECO_SYNTH)/eco.sdc
-	@for item in $(ECO_SYNTH_MODULES); do \
-		module=$${item%%:*}; source=$(abspath .)/$${item#*:}; \
-		echo "eco-synth: $$module with flow/config.mk's synthesis settings"; \
-		$(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
-			WORK_HOME=$(abspath $(ECO_SYNTH)) NUM_CORES=$(or $(NUM_CORES),8) \
-			'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*' HERON_RTL=$$source DESIGN_NAME=$$module \
-			DESIGN_NICKNAME=$$module SDC_FILE=$(abspath $(ECO_SYNTH)/eco.sdc) \
-			HERON_FLOORPLAN=$(abspath $(ECO_SYNTH)/floorplan) synth > $(ECO_SYNTH)/$$module.log 2>&1 \
-			|| { tail -20 $(ECO_SYNTH)/$$module.log; exit 1; }; \
-		netlist=$(ECO_SYNTH)/results/asap7/$$module/base/1_2_yosys.v; \
-		test -s $$netlist || { echo "eco-synth: no netlist for $$module"; exit 1; }; \
-		echo "eco-synth: $$(grep -o '[A-Za-z0-9]*_ASAP7_75t_[LRS]*' $$netlist | wc -l) cells," \
-			"$$(grep -c '^ *DFF' $$netlist) flip-flops in $$netlist"; \
-	done
+	@echo "create_clock -name clk -period 889 [get_ports clk]" > $(ECO_SYNTH)/eco.sdc
+	@echo "eco-synth: heron_full_scale_eco with flow/config.mk's synthesis settings"
+	$(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+		WORK_HOME=$(abspath $(ECO_SYNTH)) NUM_CORES=$(or $(NUM_CORES),8) \
+		'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*' 'HERON_RTL=$(abspath $(ECO_SYNTH_FILES))' \
+		DESIGN_NAME=heron_full_scale_eco DESIGN_NICKNAME=heron_full_scale_eco SDC_FILE=$(abspath $(ECO_SYNTH)/eco.sdc) \
+		HERON_FLOORPLAN=$(abspath $(ECO_SYNTH)/floorplan) synth > $(ECO_SYNTH)/synth.log 2>&1 \
+		|| { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
+	@test -s $(ECO_SYNTH_NETLIST) || { echo "eco-synth: no netlist written"; exit 1; }
+	@echo "eco-synth: $$(grep -o '[A-Za-z0-9]*_ASAP7_75t_[LRS]*' $(ECO_SYNTH_NETLIST) | wc -l) cells," \
+		"$$(grep -c '^ *DFF' $(ECO_SYNTH_NETLIST)) flip-flops in $(ECO_SYNTH_NETLIST)"
 	@touch $@
 
 # Registers, D and QN nets and nearby ungated clock leaves of the start database

@@ -74,9 +74,11 @@ RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pendi
   (design review E-1 to E-10), the model's counts and vectors, and the RTL and bench patches (`eco/full_scale/`)
   are in. With `make -f eco/full_scale/eco.mk eco-sources` and `make -f tb/bench.mk bench` in `build/eco/src`,
   all 11 bench tests passed on the patched RTL at `1fc06ef`, `test=full_scale` included. `eco-synth` synthesizes
-  the new logic with the start release's settings (334 cells for the counters, 71 for the read-path hook-up) and
-  `eco-points` lists its connection points in the start database. The netlist change itself, placement, route,
-  closure, the ECO's sign-off configuration, CI on it, views and the release are not done.
+  the whole new logic behind the start netlist's QN nets with the start release's settings (385 cells, 35 flops),
+  `eco-hookup-proof` proves the read-path hook-up against the patched register block with Yosys SAT (and fails on
+  a copy without the write-first rule), and `eco-points` lists the connection points in the start database. The
+  netlist change itself, placement, route, closure, the ECO's sign-off configuration, CI on it, views and the
+  release are not done.
 - CI (`.ci/run`, `make -j 4 ci`) passed at `24ff3a5` on a fresh clone with an empty HOME in 1,347 s (22.5 min),
   alone on the machine, over the requirements' aim of 20 minutes. At `b560570` it took 1,025 s alone; which steps
   grew since was not measured.

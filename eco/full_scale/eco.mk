@@ -97,3 +97,16 @@ eco-hookup-proof: $(ECO_SOURCES_STAMP)
 		echo "eco-hookup-proof: the damaged hook-up failed, as it must"; \
 	else \
 		echo "eco-hookup-proof: the damaged hook-up was not caught"; exit 1; fi
+
+# Import the ECO logic into a copy of the start database, its cells unplaced
+ECO_NETLIST_ODB := build/eco/netlist/eco_netlist.odb
+
+.PHONY: eco-netlist
+
+eco-netlist: eco-synth
+	@test -s $(ECO_START_ODB) || { echo "eco-netlist: $(ECO_START_ODB) is missing; run make -C flow eco first"; exit 1; }
+	@mkdir -p $(dir $(ECO_NETLIST_ODB))
+	openroad -no_init -threads 1 -python -exit eco/full_scale/netlist_change.py --start $(ECO_START_ODB) \
+		--logic $(ECO_SYNTH)/results/asap7/heron_full_scale_eco/base/1_synth.odb --out $(ECO_NETLIST_ODB) \
+		> $(dir $(ECO_NETLIST_ODB))/netlist_change.log 2>&1 || { tail -5 $(dir $(ECO_NETLIST_ODB))/netlist_change.log; exit 1; }
+	@grep "^netlist change:" $(dir $(ECO_NETLIST_ODB))/netlist_change.log

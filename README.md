@@ -76,9 +76,12 @@ RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pendi
   all 11 bench tests passed on the patched RTL at `1fc06ef`, `test=full_scale` included. `eco-synth` synthesizes
   the whole new logic behind the start netlist's QN nets with the start release's settings (385 cells, 35 flops),
   `eco-hookup-proof` proves the read-path hook-up against the patched register block with Yosys SAT (and fails on
-  a copy without the write-first rule), and `eco-points` lists the connection points in the start database. The
-  netlist change itself, placement, route, closure, the ECO's sign-off configuration, CI on it, views and the
-  release are not done.
+  a copy without the write-first rule), and `eco-points` lists the connection points in the start database.
+  `eco-netlist` imports the 385 cells into a copy of the start database and moves the 36 response registers' D
+  pins onto them. `eco-place` (`eco/full_scale/place.tcl`), which legalizes the new cells with every start cell
+  locked and then hangs the flops on clock leaves and splices them into the chains, fails in its first run: the
+  detailed placer placed none of the 385 cells (DPL-0036) with the fill taken out, and the cause is not yet found.
+  Route, closure, the ECO's sign-off configuration, CI on it, views and the release are not done.
 - CI (`.ci/run`, `make -j 4 ci`) passed at `24ff3a5` on a fresh clone with an empty HOME in 1,347 s (22.5 min),
   alone on the machine, over the requirements' aim of 20 minutes. At `b560570` it took 1,025 s alone; which steps
   grew since was not measured.

@@ -39,6 +39,19 @@ $(ECO_SOURCES_STAMP):
 	@touch $@
 	@echo "eco-sources: $(ECO_SRC) ready"
 
+# The patched design's description for sign-off, its RTL and bench taken from the patched copy. The test data,
+# specification and model are main's, which carry the full-scale cases and the --full-scale option.
+ECO_DESIGN := $(ECO_SRC)/heron_cec_eco.json
+
+.PHONY: eco-design
+
+eco-design: $(ECO_SOURCES_STAMP)
+	@python3 -c "import json; d = json.load(open('$(ECO_SRC)/design.json')); \
+		d['files'] = ['$(ECO_SRC)/' + f for f in d['files']]; \
+		d['bench']['files'] = ['$(ECO_SRC)/' + f for f in d['bench']['files']]; \
+		json.dump(d, open('$(ECO_DESIGN)', 'w'), indent=2)"
+	@echo "eco-design: $(ECO_DESIGN)"
+
 # Everything the ECO adds, synthesized alone with the start release's synthesis settings: the counting module
 # from the patched sources and the read-path hook-up, behind the inputs that the start netlist offers
 ECO_SYNTH := build/eco/synth
@@ -123,3 +136,114 @@ eco-place: eco-netlist
 		FILL_CELLS='$(ECO_FILL_CELLS)' openroad -no_init -threads 8 -exit eco/full_scale/place.tcl \
 		> $(dir $(ECO_PLACED_ODB))/place.log 2>&1 || { grep -E "ERROR|Failure" $(dir $(ECO_PLACED_ODB))/place.log | tail -5; exit 1; }
 	@grep -E "^eco (place|clock|scan): [^e]" $(dir $(ECO_PLACED_ODB))/place.log
+
+# Route the changed nets alone: cut a scratch window in which every other net is held as a special net, route it,
+# and copy the changed nets' wires into the placed database
+ECO_ROUTE := build/eco/route
+ECO_ROUTED_ODB := $(ECO_ROUTE)/eco_routed.odb
+
+.PHONY: eco-route
+
+eco-route:
+	@test -s $(ECO_PLACED_ODB) || { echo "eco-route: $(ECO_PLACED_ODB) is missing; run eco-place first"; exit 1; }
+	@rm -rf $(ECO_ROUTE) && mkdir -p $(ECO_ROUTE)
+	$(ECO_DIR)/route_rounds.sh $(ECO_START_ODB) $(ECO_PLACED_ODB) $(ECO_ROUTE) $(or $(NUM_CORES),8) 3 20
+
+# The whole patched RTL synthesized with the start release's synthesis settings, for sign-off's equiv
+ECO_RESYNTH := build/eco/resynth
+ECO_RTL = $(addprefix $(abspath $(ECO_SRC))/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))"))
+
+.PHONY: eco-resynth
+
+eco-resynth: $(ECO_SOURCES_STAMP)
+	$(MAKE) --no-print-directory -C flow synth WORK=$(abspath $(ECO_RESYNTH)) 'RTL=$(ECO_RTL)' NUM_CORES=$(or $(NUM_CORES),8)
+	@test -s $(ECO_RESYNTH)/results/asap7/heron_cec/base/1_2_yosys.v || { echo "eco-resynth: no netlist"; exit 1; }
+
+# Closure: the flow's routed-database ECO (flow/scripts/eco.tcl) judges the routed ECO database on extracted
+# wires and repairs it by threshold-voltage swaps, which keep every wire; eco_apply.py makes the swapped database
+# outside the router's reach, and eco.tcl judges it again
+ECO_CLOSE := build/eco/close
+config_value = $(shell awk '$$1 == "export" && $$2 == "$(1)" { print $$4 }' flow/config.mk)
+ECO_CLOSE_ENV = HERON_SDC=$(abspath flow/constraints/heron_cec_func.sdc) HERON_ECO_SPEF=$(ECO_CLOSE)/eco.spef \
+	HERON_ECO_DRC=$(ECO_CLOSE)/eco_drc.rpt HERON_ECO_SWAPS=$(ECO_CLOSE)/swaps.txt \
+	HERON_ECO_SLEW_LIMIT=$(call config_value,HERON_ECO_SLEW_LIMIT) \
+	HERON_ECO_HOLD_MARGIN=$(call config_value,HERON_ECO_HOLD_MARGIN) \
+	HERON_ECO_SETUP_MARGIN=$(call config_value,HERON_ECO_SETUP_MARGIN) \
+	HERON_ECO_ADD_CELLS=0 HERON_ECO_ROUTE_ITERATIONS=$(call config_value,HERON_ECO_ROUTE_ITERATIONS)
+ECO_CLOSED_ODB := $(ECO_CLOSE)/5_route.odb
+
+.PHONY: eco-close
+
+eco-close:
+	@test -s $(ECO_ROUTED_ODB) || { echo "eco-close: $(ECO_ROUTED_ODB) is missing; run eco-route first"; exit 1; }
+	@rm -rf $(ECO_CLOSE) && mkdir -p $(ECO_CLOSE)
+	$(ECO_CLOSE_ENV) HERON_ECO_IN=$(ECO_ROUTED_ODB) HERON_ECO_OUT=$(ECO_CLOSED_ODB) \
+		openroad -no_init -threads $(or $(NUM_CORES),8) -exit flow/scripts/eco.tcl > $(ECO_CLOSE)/eco.log 2>&1 \
+		|| { tail -20 $(ECO_CLOSE)/eco.log; exit 1; }
+	@grep "^eco:" $(ECO_CLOSE)/eco.log
+	@if grep -q "^eco: no wire to change" $(ECO_CLOSE)/eco.log; then \
+		HERON_ECO_IN=$(ECO_ROUTED_ODB) HERON_ECO_SWAPS=$(ECO_CLOSE)/swaps.txt HERON_ECO_OUT=$(ECO_CLOSED_ODB) \
+			openroad -python -exit flow/scripts/eco_apply.py > $(ECO_CLOSE)/eco_apply.log 2>&1 \
+			|| { tail -20 $(ECO_CLOSE)/eco_apply.log; exit 1; }; \
+		grep "^eco apply:" $(ECO_CLOSE)/eco_apply.log; \
+		$(ECO_CLOSE_ENV) HERON_ECO_JUDGE=1 HERON_ECO_IN=$(ECO_CLOSED_ODB) HERON_ECO_OUT=$(ECO_CLOSED_ODB) \
+			openroad -no_init -threads $(or $(NUM_CORES),8) -exit flow/scripts/eco.tcl > $(ECO_CLOSE)/judge.log 2>&1 \
+			|| { tail -20 $(ECO_CLOSE)/judge.log; exit 1; }; \
+		grep "^eco:" $(ECO_CLOSE)/judge.log; \
+	elif grep -q "^eco: unchanged" $(ECO_CLOSE)/eco.log; then \
+		cp $(ECO_ROUTED_ODB) $(ECO_CLOSED_ODB); \
+	else \
+		echo "eco-close: the repair needs new cells or wires, which this target does not route"; exit 1; \
+	fi
+
+# Fill, final report and GDS by the flow's own steps, in a flow variant of the ECO's own
+ECO_FLOW := build/eco/flow
+ECO_RESULTS := $(ECO_FLOW)/results/asap7/heron_cec/full_scale
+ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(abspath $(ECO_FLOW)) NUM_CORES=$(or $(NUM_CORES),8) \
+	'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*' 'HERON_RTL=$(ECO_RTL)' \
+	HERON_FLOORPLAN=$(abspath $(ECO_FLOW)/floorplan) 'CORNERS=slow fast' FLOW_VARIANT=full_scale
+
+.PHONY: eco-final
+
+eco-final:
+	@test -s $(ECO_CLOSED_ODB) || { echo "eco-final: $(ECO_CLOSED_ODB) is missing; run eco-close first"; exit 1; }
+	@rm -rf $(ECO_FLOW) && mkdir -p $(ECO_RESULTS)
+	cp $(ECO_CLOSED_ODB) $(ECO_RESULTS)/5_route.odb
+	cp $(dir $(ECO_START_ODB))/../base/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(ECO_FLOW)/final.log 2>&1 \
+		|| { tail -20 $(ECO_FLOW)/final.log; exit 1; }
+	@test -s $(ECO_RESULTS)/6_final.gds || { echo "eco-final: no GDS written"; exit 1; }
+	@sha1sum $(ECO_RESULTS)/6_final.odb | sed 's/^/eco-final: /'
+
+# Views and the project's own checks on the ECO's final database, through the main Makefile's targets with its
+# database, views folder, configuration, chain lengths and RTL in place of the start release's
+ECO_FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+ECO_VIEWS := build/eco/views
+ECO_SCAN_LENGTHS = $(shell awk '/^eco scan: chain [0-9]+ holds/ { n[$$4] = $$6 } /^eco scan: chain [0-9]+ gains/ { n[$$4] += $$6 } \
+	END { for (c in n) printf "+chain%d=%d ", c, n[c] }' $(dir $(ECO_PLACED_ODB))/place.log)
+ECO_MAKE = $(MAKE) --no-print-directory -f Makefile FINAL_ODB=$(ECO_FINAL_ODB) ECO_RESULTS=$(ECO_RESULTS) \
+	VIEWS=$(ECO_VIEWS) VIEWS_SELFTEST=build/eco/views_selftest CONFIG=signoff/heron_cec_eco.toml \
+	SPINE_ODB=$(ECO_FINAL_ODB) SCAN_BUILD=build/eco/scan FOUR_STATE_BUILD=build/eco/four_state 'BENCH_RTL=$(ECO_RTL)' \
+	'scan_lengths=$(ECO_SCAN_LENGTHS)' \
+	'VIEWS_BUILT=make -f eco/full_scale/eco.mk eco-views on the FULL_SCALE ECO'"'"'s final database, sha1 $$(sha1sum $(ECO_FINAL_ODB) | cut -c1-20)'
+ECO_CHECKS := check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan four-state \
+	check-views check-spine
+
+.PHONY: eco-views eco-checks
+
+eco-views:
+	@test -s $(ECO_FINAL_ODB) || { echo "eco-views: $(ECO_FINAL_ODB) is missing; run eco-final first"; exit 1; }
+	@rm -rf $(ECO_VIEWS)
+	$(ECO_MAKE) views
+
+eco-checks:
+	@test -s $(ECO_FINAL_ODB) || { echo "eco-checks: $(ECO_FINAL_ODB) is missing; run eco-final first"; exit 1; }
+	@test -n "$(ECO_SCAN_LENGTHS)" || { echo "eco-checks: no chain lengths in the placement log"; exit 1; }
+	@failed=""; \
+	for check in $(ECO_CHECKS); do \
+		echo "eco checks: $$check"; \
+		$(ECO_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco checks: FAILED$$failed"; exit 1; fi; \
+	echo "eco checks: all passed"

@@ -1,0 +1,244 @@
+"""Cut the window in which the ECO's changed nets are routed, with every other wire held as it is.
+
+The detailed router builds a worker for every tile of the die and reroutes any regular net it meets, so a route
+of a few hundred nets on the whole routed database costs about as much as the first route (runs/eco_incremental.rst)
+and moves wires that sign-off has passed. This script writes a scratch database in which only the changed nets can
+be routed:
+
+- A net is changed when its pins differ from the start database's (a new net, or one that gained or lost a pin).
+  Its wires come off, as do those of the nets listed with --also: nets that the markers of an earlier round named,
+  whose held wires left a changed net no clean way through.
+- Every other signal and clock net becomes a special net, its routed shapes copied as special wires, so that both
+  routers read them as fixed obstacles and neither moves them.
+- The window is the bounding box of the changed nets' cells plus a margin. The die is cut to a slightly larger
+  box, whose ring around the window is blocked for routing. Cells not wholly inside that box, and special wires,
+  ports and obstacles wholly outside it, are deleted.
+
+eco/full_scale/route.tcl routes the scratch database, and route_copy.py copies the changed nets' new wires into
+the placed database, which never passes through the router.
+
+Run with: openroad -no_init -python -exit eco/full_scale/route_window.py --start START --placed PLACED
+    --out SCRATCH --nets NETS [--margin UM] [--halo UM]
+"""
+import argparse
+import sys
+
+import odb
+
+
+def fail(message):
+    print(f"route window: FAIL {message}")
+    sys.exit(1)
+
+
+def load(path):
+    db = odb.dbDatabase.create()
+    db = odb.read_db(db, path)
+    if db is None or db.getChip() is None or db.getChip().getBlock() is None:
+        fail(f"cannot read {path}")
+    return db
+
+
+def pins(net):
+    """The net's pins, by instance and pin name and by port name"""
+    names = {f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in net.getITerms()}
+    names |= {f"port {bterm.getName()}" for bterm in net.getBTerms()}
+    return names
+
+
+def rect_of(box):
+    """A database box's rectangle"""
+    return odb.Rect(box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def inside(box, window):
+    return box.xMin() >= window.xMin() and box.xMax() <= window.xMax() and box.yMin() >= window.yMin() \
+        and box.yMax() <= window.yMax()
+
+
+def is_supply(net):
+    return net.getSigType() in ("POWER", "GROUND")
+
+
+def overlaps(box, window):
+    return box.xMin() < window.xMax() and box.xMax() > window.xMin() and box.yMin() < window.yMax() \
+        and box.yMax() > window.yMin()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--start", required=True, help="the start release's signed-off database")
+    parser.add_argument("--placed", required=True, help="the ECO's placed database")
+    parser.add_argument("--out", required=True, help="scratch database to write")
+    parser.add_argument("--nets", required=True, help="file to list the changed nets in")
+    parser.add_argument("--margin", type=float, default=10.0, help="um around the changed nets' cells")
+    parser.add_argument("--halo", type=float, default=4.0, help="um beyond the window whose shapes stay")
+    parser.add_argument("--also", help="file of more nets to route, such as those an earlier round's markers named")
+    parser.add_argument("--layers", default="M2 M3 M4 M5 M6 M7", help="routing layers blocked outside the window")
+    args = parser.parse_args()
+
+    start = load(args.start).getChip().getBlock()
+    db = load(args.placed)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+
+    # Nets whose pins changed, and nets of the start database that are gone
+    changed = []
+    for net in block.getNets():
+        if is_supply(net):
+            continue
+        old = start.findNet(net.getName())
+        if old is None or pins(old) != pins(net):
+            changed.append(net)
+    placed_names = {net.getName() for net in block.getNets()}
+    gone = [net.getName() for net in start.getNets() if net.getName() not in placed_names]
+    if gone:
+        fail(f"{len(gone)} nets of the start database are gone, such as {gone[:5]}")
+    if not changed:
+        fail("no net changed")
+    # Nets that an earlier round's markers named, routed again too
+    if args.also:
+        with open(args.also) as listing:
+            also = {line.strip() for line in listing if line.strip()}
+        known = {net.getName() for net in changed}
+        added = 0
+        kept = []
+        for name in sorted(also - known):
+            net = block.findNet(name)
+            if net is None:
+                fail(f"net {name} of {args.also} is not in the placed database")
+            # Supplies, ports and the clock tree's nets stay held: they cannot be routed again in the window
+            if is_supply(net) or net.isSpecial() or net.getBTerms() or net.getSigType() == "CLOCK":
+                kept.append(name)
+                continue
+            changed.append(net)
+            added += 1
+        print(f"route window: {added} more nets that an earlier round's markers named; {len(kept)} such nets stay "
+              f"held (supply, port or clock): {' '.join(kept)}")
+    for net in changed:
+        if net.isSpecial():
+            fail(f"changed net {net.getName()} is special")
+        if net.getBTerms():
+            fail(f"changed net {net.getName()} reaches a port")
+    new = sum(1 for net in changed if start.findNet(net.getName()) is None)
+    print(f"route window: {len(changed)} nets to route, {new} of them new")
+    with open(args.nets, "w") as listing:
+        for net in sorted(changed, key=lambda n: n.getName()):
+            listing.write(net.getName() + "\n")
+
+    # The window: the changed nets' cells, plus the margin, inside the die
+    die = block.getDieArea()
+    boxes = [rect_of(iterm.getInst().getBBox()) for net in changed for iterm in net.getITerms()]
+    margin = int(args.margin * dbu)
+    window = odb.Rect(max(die.xMin(), min(b.xMin() for b in boxes) - margin),
+                      max(die.yMin(), min(b.yMin() for b in boxes) - margin),
+                      min(die.xMax(), max(b.xMax() for b in boxes) + margin),
+                      min(die.yMax(), max(b.yMax() for b in boxes) + margin))
+    halo = int(args.halo * dbu)
+    keep = odb.Rect(window.xMin() - halo, window.yMin() - halo, window.xMax() + halo, window.yMax() + halo)
+    print(f"route window: ({window.xMin() / dbu:.1f}, {window.yMin() / dbu:.1f}) to ({window.xMax() / dbu:.1f}, "
+          f"{window.yMax() / dbu:.1f}) um, {window.dx() / dbu:.1f} x {window.dy() / dbu:.1f} um of a "
+          f"{die.dx() / dbu:.1f} x {die.dy() / dbu:.1f} um die")
+
+    # Hold every other net: its routed shapes inside the kept box become special wires
+    changed_names = {net.getName() for net in changed}
+    held = 0
+    held_shapes = 0
+    for net in block.getNets():
+        if is_supply(net) or net.getName() in changed_names:
+            continue
+        wire = net.getWire()
+        if wire is not None:
+            swire = None
+            walker = odb.dbWirePathItr()
+            walker.begin(wire)
+            path = odb.dbWirePath()
+            path_shape = odb.dbWirePathShape()
+            while walker.getNextPath(path):
+                while walker.getNextShape(path_shape):
+                    shape = path_shape.shape
+                    if not overlaps(shape.getBox(), keep):
+                        continue
+                    if swire is None:
+                        swire = odb.dbSWire.create(net, "ROUTED")
+                    if shape.isVia():
+                        via = shape.getTechVia()
+                        if via is None:
+                            via = shape.getVia()
+                        x, y = path_shape.point.getX(), path_shape.point.getY()
+                        odb.dbSBox.create(swire, via, x, y, "STRIPE")
+                    else:
+                        box = shape.getBox()
+                        direction = odb.dbSBox.HORIZONTAL if box.dx() >= box.dy() else odb.dbSBox.VERTICAL
+                        odb.dbSBox.create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
+                                          "STRIPE", direction)
+                    held_shapes += 1
+            odb.dbWire.destroy(wire)
+        net.clearGuides()
+        net.setSpecial()
+        held += 1
+    print(f"route window: {held} nets held as special nets, {held_shapes} of their shapes kept")
+
+    for net in changed:
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+        net.clearGuides()
+
+    # Delete what lies wholly outside the kept box
+    removed_cells = 0
+    for inst in list(block.getInsts()):
+        if not inside(rect_of(inst.getBBox()), keep):
+            odb.dbInst.destroy(inst)
+            removed_cells += 1
+    for net in changed:
+        for iterm in net.getITerms():
+            if not overlaps(rect_of(iterm.getInst().getBBox()), window):
+                fail(f"{iterm.getInst().getName()} of changed net {net.getName()} is outside the window")
+    removed_boxes = 0
+    for net in block.getNets():
+        if not is_supply(net) and net.getName() in changed_names:
+            continue
+        for swire in list(net.getSWires()):
+            for box in list(swire.getWires()):
+                if not overlaps(rect_of(box), keep):
+                    odb.dbSBox.destroy(box)
+                    removed_boxes += 1
+    removed_ports = 0
+    for bterm in list(block.getBTerms()):
+        if not overlaps(bterm.getBBox(), keep):
+            odb.dbBTerm.destroy(bterm)
+            removed_ports += 1
+    removed_obstructions = 0
+    for obstruction in list(block.getObstructions()):
+        if not overlaps(rect_of(obstruction.getBBox()), keep):
+            odb.dbObstruction.destroy(obstruction)
+            removed_obstructions += 1
+    for row in list(block.getRows()):
+        if not overlaps(row.getBBox(), window):
+            odb.dbRow.destroy(row)
+    # The die becomes the kept box. The ring between it and the window is blocked on the routing layers, so that
+    # no new wire comes near a cell that straddles the kept box's edge and was deleted.
+    block.setDieArea(keep)
+    block.setCoreArea(window)
+    block.getGCellGrid().resetGrid()
+    tech = db.getTech()
+    for name in args.layers.split():
+        layer = tech.findLayer(name)
+        if layer is None:
+            fail(f"no layer {name}")
+        for x0, y0, x1, y1 in ((keep.xMin(), keep.yMin(), keep.xMax(), window.yMin()),
+                               (keep.xMin(), window.yMax(), keep.xMax(), keep.yMax()),
+                               (keep.xMin(), window.yMin(), window.xMin(), window.yMax()),
+                               (window.xMax(), window.yMin(), keep.xMax(), window.yMax())):
+            if x1 > x0 and y1 > y0:
+                odb.dbObstruction.create(block, layer, x0, y0, x1, y1)
+    for category in list(block.getMarkerCategories()):
+        odb.dbMarkerCategory.destroy(category)
+    print(f"route window: {removed_cells} cells, {removed_boxes} special shapes, {removed_ports} ports and "
+          f"{removed_obstructions} obstructions outside it deleted; {len(block.getInsts())} cells stay")
+    odb.write_db(db, args.out)
+    print(f"route window: written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()

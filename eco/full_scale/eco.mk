@@ -141,13 +141,16 @@ eco-place: eco-netlist
 # and copy the changed nets' wires into the placed database
 ECO_ROUTE := build/eco/route
 ECO_ROUTED_ODB := $(ECO_ROUTE)/eco_routed.odb
+ECO_LEFS = $(shell for name in TECH_LEF SC_LEF ADDITIONAL_LEFS; do \
+	$(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=/tmp print-$$name \
+	| sed -n "s/^$$name: //p"; done)
 
 .PHONY: eco-route
 
 eco-route:
 	@test -s $(ECO_PLACED_ODB) || { echo "eco-route: $(ECO_PLACED_ODB) is missing; run eco-place first"; exit 1; }
 	@rm -rf $(ECO_ROUTE) && mkdir -p $(ECO_ROUTE)
-	$(ECO_DIR)/route_rounds.sh $(ECO_START_ODB) $(ECO_PLACED_ODB) $(ECO_ROUTE) $(or $(NUM_CORES),8) 3 20
+	HERON_ECO_LEFS="$(ECO_LEFS)" $(ECO_DIR)/route_rounds.sh $(ECO_START_ODB) $(ECO_PLACED_ODB) $(ECO_ROUTE) $(or $(NUM_CORES),8) 4 10
 
 # The whole patched RTL synthesized with the start release's synthesis settings, for sign-off's equiv
 ECO_RESYNTH := build/eco/resynth

@@ -1,12 +1,15 @@
-# Heron-CEC FULL_SCALE ECO: route the changed nets of the scratch database that route_window.py cut
+# Heron-CEC FULL_SCALE ECO: route the changed nets of the scratch design that route_window.py cut
 #
 # Every other net there is special, so the global router leaves it out and the detailed router reads its shapes
 # as fixed. The layers and router settings are the flow's (flow/config.mk, flow/scripts/eco.tcl).
 #
-# Environment: HERON_ECO_SCRATCH (input), HERON_ECO_ROUTED (output), HERON_ECO_DRC (marker report),
+# Environment: HERON_ECO_LEFS (technology LEF first), HERON_ECO_SCRATCH (DEF), HERON_ECO_ROUTED (output), HERON_ECO_DRC (marker report),
 # HERON_ECO_MARKED (the nets that the markers name), HERON_ECO_ROUTE_ITERATIONS.
 
-read_db $::env(HERON_ECO_SCRATCH)
+foreach lef $::env(HERON_ECO_LEFS) {
+  read_lef $lef
+}
+read_def $::env(HERON_ECO_SCRATCH)
 set block [ord::get_db_block]
 
 set regular 0

@@ -3,7 +3,7 @@
 # ROUNDS rounds: when a round leaves markers, the held nets that they name are routed again with the changed nets
 # in the next round. The clean round's wires are copied into the placed database (route_copy.py).
 #
-# Usage: route_rounds.sh START_ODB PLACED_ODB OUT_DIR THREADS ROUNDS ITERATIONS
+# Usage: route_rounds.sh START_ODB PLACED_ODB OUT_DIR THREADS ROUNDS ITERATIONS, with HERON_ECO_LEFS set
 set -euo pipefail
 start=$1 placed=$2 out=$3 threads=$4 rounds=$5 iterations=$6
 here=$(cd "$(dirname "$0")" && pwd)
@@ -12,10 +12,10 @@ for round in $(seq 1 "$rounds"); do
   dir=$out/round$round
   mkdir -p "$dir"
   openroad -no_init -threads 1 -python -exit "$here/route_window.py" --start "$start" --placed "$placed" \
-    --out "$dir/scratch.odb" --nets "$dir/nets.txt" --also "$out/also.txt" > "$dir/window.log" 2>&1 \
+    --out "$dir/scratch.def" --nets "$dir/nets.txt" --also "$out/also.txt" > "$dir/window.log" 2>&1 \
     || { tail -5 "$dir/window.log"; exit 1; }
   grep "^route window:" "$dir/window.log" | sed "s/^/round $round: /"
-  if /usr/bin/time -v -o "$dir/route.time" env HERON_ECO_SCRATCH="$dir/scratch.odb" \
+  if /usr/bin/time -v -o "$dir/route.time" env HERON_ECO_SCRATCH="$dir/scratch.def" \
       HERON_ECO_ROUTED="$dir/routed.odb" HERON_ECO_DRC="$dir/drc.rpt" HERON_ECO_MARKED="$dir/marked.txt" \
       HERON_ECO_ROUTE_ITERATIONS="$iterations" \
       openroad -no_init -threads "$threads" -exit "$here/route.tcl" > "$dir/route.log" 2>&1; then

@@ -14,7 +14,7 @@ be routed:
   box, whose ring around the window is blocked for routing. Cells not wholly inside that box, and special wires,
   ports and obstacles wholly outside it, are deleted.
 
-eco/full_scale/route.tcl routes the scratch database, and route_copy.py copies the changed nets' new wires into
+eco/full_scale/route.tcl routes the scratch design, and route_copy.py copies the changed nets' new wires into
 the placed database, which never passes through the router.
 
 Run with: openroad -no_init -python -exit eco/full_scale/route_window.py --start START --placed PLACED
@@ -69,7 +69,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--start", required=True, help="the start release's signed-off database")
     parser.add_argument("--placed", required=True, help="the ECO's placed database")
-    parser.add_argument("--out", required=True, help="scratch database to write")
+    parser.add_argument("--out", required=True, help="DEF of the scratch design to write")
     parser.add_argument("--nets", required=True, help="file to list the changed nets in")
     parser.add_argument("--margin", type=float, default=10.0, help="um around the changed nets' cells")
     parser.add_argument("--halo", type=float, default=4.0, help="um beyond the window whose shapes stay")
@@ -236,7 +236,10 @@ def main():
         odb.dbMarkerCategory.destroy(category)
     print(f"route window: {removed_cells} cells, {removed_boxes} special shapes, {removed_ports} ports and "
           f"{removed_obstructions} obstructions outside it deleted; {len(block.getInsts())} cells stay")
-    odb.write_db(db, args.out)
+    # The detailed router crashed writing its access points back into a database read from .odb (signal 11 in
+    # dbITerm::setAccessPoint), so the window is handed over as DEF, which route.tcl reads with the LEFs
+    if not odb.write_def(block, args.out):
+        fail(f"cannot write {args.out}")
     print(f"route window: written to {args.out}")
 
 

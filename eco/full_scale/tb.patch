@@ -87,7 +87,7 @@ diff -ruN a/tb/heron_cec_tb.sv b/tb/heron_cec_tb.sv
          expect_register(ADDRESS_ID, ID_VALUE, "ID at the end");
      endtask
  
-@@ -1859,6 +1878,503 @@
+@@ -1859,6 +1878,673 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -560,6 +560,173 @@ diff -ruN a/tb/heron_cec_tb.sv b/tb/heron_cec_tb.sv
 +        endcase
 +    endtask
 +
++    // Write and read offered together
++    task automatic write_read_together(input logic [12:0] write_address, input logic [31:0] write_data,
++                                       input logic [12:0] read_address, output logic [1:0] write_response,
++                                       output logic [31:0] read_data, output logic [1:0] read_response,
++                                       output int write_seen, output int read_seen);
++        int  offered;
++        int  limit;
++        int  aw_accepted;
++        int  w_accepted;
++        int  ar_accepted;
++        bit  aw_fire;
++        bit  w_fire;
++        bit  ar_fire;
++        bit  b_fire;
++        bit  r_fire;
++        bit  b_done;
++        bit  r_done;
++        axil_acquire();
++        s_axil_awaddr = write_address;
++        s_axil_awvalid = 1'b1;
++        s_axil_wdata = write_data;
++        s_axil_wstrb = 4'hF;
++        s_axil_wvalid = 1'b1;
++        s_axil_araddr = read_address;
++        s_axil_arvalid = 1'b1;
++        s_axil_bready = 1'b1;
++        s_axil_rready = 1'b1;
++        write_outstanding = 1'b1;
++        read_outstanding = 1'b1;
++        write_response = 2'bxx;
++        read_data = 'x;
++        read_response = 2'bxx;
++        write_seen = -1;
++        read_seen = -1;
++        aw_accepted = -1;
++        w_accepted = -1;
++        ar_accepted = -1;
++        b_done = 1'b0;
++        r_done = 1'b0;
++        offered = cycle;
++        limit = cycle + 400;
++        while (!(b_done && r_done)) begin
++            aw_fire = s_axil_awvalid && s_axil_awready === 1'b1;
++            w_fire = s_axil_wvalid && s_axil_wready === 1'b1;
++            ar_fire = s_axil_arvalid && s_axil_arready === 1'b1;
++            if (s_axil_bvalid === 1'b1 && write_seen < 0) begin
++                write_seen = cycle;
++            end
++            if (s_axil_rvalid === 1'b1 && read_seen < 0) begin
++                read_seen = cycle;
++            end
++            b_fire = s_axil_bvalid === 1'b1 && s_axil_bready;
++            r_fire = s_axil_rvalid === 1'b1 && s_axil_rready;
++            if (b_fire) begin
++                write_response = s_axil_bresp;
++            end
++            if (r_fire) begin
++                read_data = s_axil_rdata;
++                read_response = s_axil_rresp;
++            end
++            axil_step();
++            if (aw_fire) begin
++                s_axil_awvalid = 1'b0;
++                aw_accepted = cycle;
++            end
++            if (w_fire) begin
++                s_axil_wvalid = 1'b0;
++                w_accepted = cycle;
++            end
++            if (ar_fire) begin
++                s_axil_arvalid = 1'b0;
++                ar_accepted = cycle;
++            end
++            if (b_fire) begin
++                s_axil_bready = 1'b0;
++                b_done = 1'b1;
++            end
++            if (r_fire) begin
++                s_axil_rready = 1'b0;
++                r_done = 1'b1;
++            end
++            if (cycle > limit) begin
++                fail($sformatf("write of %h and read of %h offered together got no responses", write_address,
++                               read_address));
++            end
++        end
++        write_outstanding = 1'b0;
++        read_outstanding = 1'b0;
++        axil_busy = 1'b0;
++        $display("write of %h, read of %h offered at cycle %0d: AW, W, AR in at %0d, %0d, %0d, bvalid %0d, rvalid %0d",
++                 write_address, read_address, offered, aw_accepted, w_accepted, ar_accepted, write_seen, read_seen);
++
++        // Unless all three are held together, the pair never meets in the register block
++        if (aw_accepted != ar_accepted || w_accepted != ar_accepted) begin
++            report_error($sformatf("write of %h and read of %h were not accepted in one cycle", write_address,
++                                   read_address));
++        end
++    endtask
++
++    // Write answered first
++    task automatic check_write_first(input string what, input logic [1:0] write_response,
++                                     input logic [1:0] read_response, input int write_seen, input int read_seen);
++        if (write_response !== RESP_OKAY || read_response !== RESP_OKAY) begin
++            report_error($sformatf("%s: write response %0d, read response %0d", what, write_response, read_response));
++        end
++        if (read_seen <= write_seen) begin
++            report_error($sformatf("%s: rvalid seen at cycle %0d, bvalid at %0d, so the read did not wait",
++                                   what, read_seen, write_seen));
++        end
++    endtask
++
++    // Requests that meet FULL_SCALE
++    task automatic meet_full_scale();
++        logic [31:0] config_value;
++        logic [31:0] data;
++        logic [1:0]  write_response;
++        logic [1:0]  read_response;
++        int          write_seen;
++        int          read_seen;
++
++        // Counts to read
++        if (full_scale_value[15:0] == 16'd0 || full_scale_value[31:16] == 16'd0) begin
++            report_error($sformatf("FULL_SCALE %h has a zero half, so a read out of order may not show",
++                                   full_scale_value));
++        end
++        expect_register(ADDRESS_FULL_SCALE, full_scale_value, "FULL_SCALE before the requests that meet");
++        read_register(ADDRESS_CONFIG, config_value);
++        config_value = config_value == 32'h0000_0111 ? 32'h0000_0022 : 32'h0000_0111;
++
++        // CONFIG write with a FULL_SCALE read
++        write_read_together(ADDRESS_CONFIG, config_value, ADDRESS_FULL_SCALE, write_response, data, read_response,
++                            write_seen, read_seen);
++        check_write_first("CONFIG write with a FULL_SCALE read", write_response, read_response, write_seen,
++                          read_seen);
++        if (data !== full_scale_value) begin
++            report_error($sformatf("FULL_SCALE read behind a CONFIG write: %h, expected %h", data, full_scale_value));
++        end
++        expect_register(ADDRESS_CONFIG, config_value, "CONFIG written with a FULL_SCALE read");
++        $display("CONFIG write %h with a FULL_SCALE read %h checked at cycle %0d", config_value, data, cycle);
++
++        // FULL_SCALE write with a CONFIG read
++        write_read_together(ADDRESS_FULL_SCALE, ~full_scale_value, ADDRESS_CONFIG, write_response, data,
++                            read_response, write_seen, read_seen);
++        check_write_first("FULL_SCALE write with a CONFIG read", write_response, read_response, write_seen,
++                          read_seen);
++        if (data !== config_value) begin
++            report_error($sformatf("CONFIG read behind a FULL_SCALE write: %h, expected %h", data, config_value));
++        end
++        expect_register(ADDRESS_FULL_SCALE, full_scale_value, "FULL_SCALE after a write with a CONFIG read");
++        $display("FULL_SCALE write %h with a CONFIG read %h checked at cycle %0d", ~full_scale_value, data, cycle);
++
++        // CLEAR write with a FULL_SCALE read
++        write_read_together(ADDRESS_CLEAR, 32'd1, ADDRESS_FULL_SCALE, write_response, data, read_response,
++                            write_seen, read_seen);
++        check_write_first("CLEAR write with a FULL_SCALE read", write_response, read_response, write_seen,
++                          read_seen);
++
++        // The CLEAR zeroes the counts at the edge after its bvalid, and a read returns them up to the edge before
++        // its rvalid. A read that waits for the write reads zero, and one taken with it the old counts.
++        full_scale_value = '0;
++        if (data !== full_scale_value) begin
++            report_error($sformatf("FULL_SCALE read behind a CLEAR: %h, expected %h", data, full_scale_value));
++        end
++        expect_register(ADDRESS_FULL_SCALE, full_scale_value, "FULL_SCALE after a CLEAR with a read");
++        $display("CLEAR with a FULL_SCALE read %h checked at cycle %0d", data, cycle);
++    endtask
++
 +    task automatic run_full_scale();
 +        watchdog_cycles = 300000;
 +        load_case("full_scale", 1'b0);
@@ -585,13 +752,16 @@ diff -ruN a/tb/heron_cec_tb.sv b/tb/heron_cec_tb.sv
 +                report_error($sformatf("no CLEAR of the plan lands on %s", edge_kind_name(kind)));
 +            end
 +        end
++
++        // Requests that meet
++        meet_full_scale();
 +    endtask
 +
 +    // ------------------------------------------------------------------
      // Main
  
      initial begin
-@@ -1888,6 +2404,7 @@
+@@ -1888,6 +2574,7 @@
          else if (test_name == "gaps") run_gaps();
          else if (test_name == "receiver") run_receiver();
          else if (test_name == "exponents") run_exponents();

@@ -10,8 +10,9 @@ NUM_CORES ?= 8
 include tb/bench.mk
 include tb/four_state.mk
 include flow/Makefile
+include eco/full_scale/eco.mk
 
-.PHONY: help model cases check-cases signoff-ci signoff-early ci signoff
+.PHONY: help model cases check-cases signoff-ci signoff-ci-eco signoff-early ci signoff
 
 help:
 	@echo "make ci            CI: model, vectors, sign-off of lock, design, bench, mutants and coverage, flow to"
@@ -45,7 +46,11 @@ check-cases:
 signoff-ci:
 	signoff run $(CONFIG) -j $(NUM_CORES) --out build/signoff/ci --only lock,design,bench,mutants,coverage
 
-ci: model check-cases bench-or signoff-ci check check-selftest check-clock-tree-selftest scan-sim four-state \
+# Release 1.1's bench on its patched RTL
+signoff-ci-eco: eco-design
+	signoff run signoff/heron_cec_eco.toml -j $(NUM_CORES) --out build/signoff/ci_eco --only lock,design,bench
+
+ci: model check-cases bench-or signoff-ci signoff-ci-eco check check-selftest check-clock-tree-selftest scan-sim four-state \
 	four-state-selftest
 
 # Clock insertion and skew over every register and macro clock pin, at SS and FF
@@ -83,22 +88,23 @@ runs/heron_cec_placed.png: image
 runs/heron_cec_routed.png: routed-image
 	convert $(WORK)/heron_cec_routed.png -resize 600x -colors 32 $@
 
-# Hand-off views of the database after the ECO stage. Each Liberty corner is written in a session of its own, since with
-# several corners loaded the fast view takes the slow clock-to-output.
+# Hand-off views of release 1.1's final database, the FULL_SCALE ECO on release 1.0.2's (eco/full_scale/eco.mk).
+# Each Liberty corner is written in a session of its own, since with several corners loaded the fast view takes the
+# slow clock-to-output.
 VIEWS := build/views
 VIEW_CORNERS := SS TT FF
-FINAL_ODB := $(ECO_RESULTS)/6_final.odb
+FINAL_ODB := $(FULL_SCALE_ODB)
 
 # The views are written again only when the database or their own scripts and constraints change
-VIEWS_KEY := $(call hash,<(echo $(ECO_KEY)) flow/scripts/write_views.tcl flow/scripts/stamp_views.py \
+VIEWS_KEY := $(call hash,<(echo $(ECO_CLOSE_KEY)) flow/scripts/write_views.tcl flow/scripts/stamp_views.py \
 	flow/constraints/heron_cec_func.sdc flow/constraints/heron_cec_shift.sdc)
 
 .PHONY: views
 views: $(VIEWS)/views-$(VIEWS_KEY)
 
-$(VIEWS)/views-$(VIEWS_KEY): $(STAMPS)/eco-$(ECO_KEY)
+$(VIEWS)/views-$(VIEWS_KEY): $(ECO_STEPS)/final-$(ECO_CLOSE_KEY)
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/heron_cec.gds
+	cp $(FULL_SCALE_RESULTS)/6_final.gds $(VIEWS)/heron_cec.gds
 	@for view in netlist lef spef; do \
 		HERON_VIEW=$$view HERON_VIEWS=$(VIEWS) HERON_ODB=$(FINAL_ODB) \
 			$(OPENROAD) -exit flow/scripts/write_views.tcl > $(VIEWS)/$$view.log 2>&1 \
@@ -131,7 +137,7 @@ $(VIEWS)/views-$(VIEWS_KEY): $(STAMPS)/eco-$(ECO_KEY)
 # views were written from, which changes only when the layout does. It named the last commit under rtl/ and flow/
 # before (a change to a script that no stage reads changed every rebuilt header), and then the stage keys (a fix to
 # a stage script that left its database byte-equal changed them too).
-VIEWS_BUILT = make views on the ECO stage's final database, sha1 $$(sha1sum $(FINAL_ODB) | cut -c1-20)
+VIEWS_BUILT = make views on release 1.1's final database, sha1 $$(sha1sum $(FINAL_ODB) | cut -c1-20)
 
 # Commit-ready copies of the LEF and Liberty views, header included
 .PHONY: views-commit
@@ -190,7 +196,7 @@ check-views-selftest: $(VIEWS_TIMING)
 
 pin-table:
 	$(OPENROAD) -python -exit flow/scripts/pin_table.py --odb $(FINAL_ODB) --out doc/integration_pins.rst \
-		--built "the ECO stage's final database, sha1 $$(sha1sum $(FINAL_ODB) | cut -c1-20)"
+		--built "release 1.1's final database, sha1 $$(sha1sum $(FINAL_ODB) | cut -c1-20)"
 
 # Leakage at SS, which sign-off does not record, and at TT beside sign-off's figure
 leakage:
@@ -202,14 +208,15 @@ leakage:
 	done
 
 # The project's own checks on the final database, each run to its end so that every miss shows
-FINAL_CHECKS := check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan four-state \
-	check-views check-spine
+FINAL_CHECKS := check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan \
+	check-final-four-state check-final-start-bench check-views check-spine
 FINAL_SELFTESTS := check-selftest check-clock-tree-selftest check-central-network-selftest four-state-selftest \
 	check-views-selftest check-spine-selftest
 
-.PHONY: signoff final-checks check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan
+.PHONY: signoff final-checks check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan \
+	check-final-four-state check-final-start-bench
 
-check-final-floorplan: eco
+check-final-floorplan: eco-final
 	$(OPENROAD) -python -exit $(FLOW)/scripts/check_floorplan.py \
 		--odb $(FINAL_ODB) --floorplan $(WORK)/floorplan/floorplan.json --config $(FLOW)/config.mk
 
@@ -219,20 +226,30 @@ check-final-clock-tree: views
 check-final-central-network: views
 	$(MAKE) check-central-network CENTRAL_ODB=$(FINAL_ODB) CENTRAL_SPEF=$(VIEWS)/heron_cec.spef
 
-check-final-scan: eco
-	$(MAKE) scan-sim-selftest SCAN_ODB=$(FINAL_ODB)
+# The chains' lengths after the ECO's splices, from its placement log
+check-final-scan: eco-final
+	$(MAKE) scan-sim-selftest SCAN_ODB=$(FINAL_ODB) 'scan_lengths=$(ECO_SCAN_LENGTHS)'
+
+# Release 1.0.2's bench on release 1.1's netlist, whose ID and 0x034 are its only expected differences
+check-final-start-bench: views
+	$(MAKE) --no-print-directory -f eco/full_scale/start_bench.mk start-bench START_BENCH_NETLIST=$(VIEWS)/heron_cec.v \
+		START_BENCH_OUT=build/start_bench START_BENCH_EXPECT=eco/full_scale/start_bench_expected.txt
+
+# The four-state run on release 1.1's RTL
+check-final-four-state: eco-sources
+	$(MAKE) four-state 'BENCH_RTL=$(ECO_RTL)' FOUR_STATE_BUILD=build/four_state_1_1
 
 # The trunk, feed and tap nets on the clock layers, in the final database
 SPINE_ODB ?= $(FINAL_ODB)
 
 .PHONY: check-spine check-spine-selftest
-check-spine: eco
+check-spine: eco-final
 	$(OPENROAD) -python -exit $(FLOW)/scripts/check_spine.py --odb $(SPINE_ODB) --config $(FLOW)/config.mk \
 		| tee build/spine.log | grep -E "^(FAIL|spine:)"; \
 	grep -q "^spine: PASS" build/spine.log
 
 # A copy whose longest spine net is redrawn on M5 without its rule must fail the check, on that net's layers and rule
-check-spine-selftest: eco
+check-spine-selftest: eco-final
 	@mkdir -p build/spine_selftest
 	$(OPENROAD) -python -exit $(FLOW)/scripts/damage_spine.py $(SPINE_ODB) build/spine_selftest/lowered.odb \
 		$(FLOW)/config.mk > build/spine_selftest/damage.log 2>&1 || { tail -20 build/spine_selftest/damage.log; exit 1; }
@@ -257,14 +274,17 @@ final-checks: eco
 	if [ -n "$$failed" ]; then echo "final checks: FAILED$$failed"; exit 1; fi; \
 	echo "final checks: all passed"
 
-# Every result from the committed files, the hand-off views, the project's own checks and the sign-off command.
-# Sign-off, the views and the final checks read the ECO stage's final database.
-# The checks run beside the sign-off run, each on NUM_CORES, and make fails at the end if either missed.
-signoff: eco views
+# Every result from the committed files: release 1.0.2's database and its sign-off, release 1.1's ECO on it with its
+# views, the project's own checks on it and its sign-off. The checks run beside the first sign-off run, each on
+# NUM_CORES, and make fails at the end if any of them missed.
+ECO_CONFIG := signoff/heron_cec_eco.toml
+
+signoff: eco views eco-design eco-resynth
 	@status=0; \
 	$(MAKE) --no-print-directory final-checks > build/final_checks.log 2>&1 & checks=$$!; \
 	signoff run $(CONFIG) -j $(NUM_CORES) --record || status=1; \
 	wait $$checks || status=1; \
+	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --record || status=1; \
 	grep -E "^(final checks|check|clock tree|central|scan|four-state|views|FAIL|PASS|FIGURE|SCAN|FOUR-STATE)" build/final_checks.log; \
 	exit $$status
 

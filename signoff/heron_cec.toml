@@ -35,12 +35,3 @@ reason = "scan chains are stitched after global placement; in the RTL scan_out i
 what = "unread_input"
 names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
 reason = "every register is a 32-bit word, so the two byte-offset bits of each address are ignored, as the interface states"
-
-# Committed hand-off views
-[[rebuilt]]
-committed = "views/heron_cec.lef"
-built = "build/views/heron_cec.lef"
-
-[[rebuilt]]
-committed = "views/heron_cec_*.lib"
-built = "build/views/heron_cec_*.lib"

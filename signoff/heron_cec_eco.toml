@@ -50,3 +50,12 @@ max = 900
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Committed hand-off views, release 1.1's since the ECO; release 1.0.2's stand at its commit
+[[rebuilt]]
+committed = "views/heron_cec.lef"
+built = "build/views/heron_cec.lef"
+
+[[rebuilt]]
+committed = "views/heron_cec_*.lib"
+built = "build/views/heron_cec_*.lib"

@@ -1,5 +1,7 @@
 # Heron-CEC release 1.1 sources
 
+SHELL := /bin/bash
+
 ECO_DIR     := eco/full_scale
 ECO_SRC     := build/eco/src
 ECO_STAMPS  := build/eco/stamps
@@ -57,13 +59,14 @@ eco-design: $(ECO_SOURCES_STAMP)
 ECO_SYNTH := build/eco/synth
 ECO_SYNTH_FILES := $(ECO_SRC)/rtl/heron_full_scale.sv $(ECO_DIR)/hookup.sv $(ECO_DIR)/eco_top.sv
 ECO_SYNTH_NETLIST := $(ECO_SYNTH)/results/asap7/heron_full_scale_eco/base/1_2_yosys.v
-ECO_SYNTH_KEY := $(shell cat $(ECO_DIR)/hookup.sv $(ECO_DIR)/eco_top.sv | sha256sum | cut -c1-16)
+ECO_SYNTH_KEY := $(shell cat $(ECO_DIR)/rtl.patch $(ECO_DIR)/hookup.sv $(ECO_DIR)/eco_top.sv \
+	<(grep -E '^export (SYNTH|ABC|ADDER|ASAP7|CORNER)' flow/config.mk) | sha256sum | cut -c1-16)
 
 .PHONY: eco-synth
 
-eco-synth: $(ECO_SYNTH)/synth-$(ECO_SOURCES_KEY)-$(ECO_SYNTH_KEY)
+eco-synth: $(ECO_SYNTH)/synth-$(ECO_SYNTH_KEY)
 
-$(ECO_SYNTH)/synth-$(ECO_SOURCES_KEY)-$(ECO_SYNTH_KEY): $(ECO_SOURCES_STAMP)
+$(ECO_SYNTH)/synth-$(ECO_SYNTH_KEY): | $(ECO_SOURCES_STAMP)
 	@rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
 	@echo "create_clock -name clk -period 889 [get_ports clk]" > $(ECO_SYNTH)/eco.sdc
 	@echo "eco-synth: heron_full_scale_eco with flow/config.mk's synthesis settings"
@@ -114,28 +117,42 @@ eco-hookup-proof: $(ECO_SOURCES_STAMP)
 # Import the ECO logic into a copy of the start database, its cells unplaced
 ECO_NETLIST_ODB := build/eco/netlist/eco_netlist.odb
 
+# Each layout step is keyed on the content of its inputs, the start database's included
+ECO_STEPS := build/eco/steps
+eco_hash = $(shell cat $(1) | sha256sum | cut -c1-16)
+ECO_START_KEY := $(shell sha1sum $(ECO_START_ODB) 2>/dev/null | cut -c1-16)
+ECO_NETLIST_KEY := $(call eco_hash,<(echo $(ECO_START_KEY) $(ECO_SYNTH_KEY)) $(ECO_DIR)/netlist_change.py)
+
 .PHONY: eco-netlist
 
-eco-netlist: eco-synth
+eco-netlist: $(ECO_STEPS)/netlist-$(ECO_NETLIST_KEY)
+
+$(ECO_STEPS)/netlist-$(ECO_NETLIST_KEY): $(ECO_SYNTH)/synth-$(ECO_SYNTH_KEY)
 	@test -s $(ECO_START_ODB) || { echo "eco-netlist: $(ECO_START_ODB) is missing; run make -C flow eco first"; exit 1; }
-	@mkdir -p $(dir $(ECO_NETLIST_ODB))
+	@rm -f $(ECO_STEPS)/netlist-* && mkdir -p $(ECO_STEPS) $(dir $(ECO_NETLIST_ODB))
 	openroad -no_init -threads 1 -python -exit eco/full_scale/netlist_change.py --start $(ECO_START_ODB) \
 		--logic $(ECO_SYNTH)/results/asap7/heron_full_scale_eco/base/1_synth.odb --out $(ECO_NETLIST_ODB) \
 		> $(dir $(ECO_NETLIST_ODB))/netlist_change.log 2>&1 || { tail -5 $(dir $(ECO_NETLIST_ODB))/netlist_change.log; exit 1; }
 	@grep "^netlist change:" $(dir $(ECO_NETLIST_ODB))/netlist_change.log
+	@touch $@
 
 # Place the new cells with every start cell locked, hang the flops on clock leaves and splice them into the chains
 ECO_PLACED_ODB := build/eco/place/eco_placed.odb
 ECO_FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(foreach vt,L R SL,$(cell)_ASAP7_75t_$(vt)))
 
+ECO_PLACE_KEY := $(call eco_hash,<(echo $(ECO_NETLIST_KEY) $(ECO_FILL_CELLS)) $(ECO_DIR)/place.tcl)
+
 .PHONY: eco-place
 
-eco-place: eco-netlist
-	@mkdir -p $(dir $(ECO_PLACED_ODB))
+eco-place: $(ECO_STEPS)/place-$(ECO_PLACE_KEY)
+
+$(ECO_STEPS)/place-$(ECO_PLACE_KEY): $(ECO_STEPS)/netlist-$(ECO_NETLIST_KEY)
+	@rm -f $(ECO_STEPS)/place-* && mkdir -p $(dir $(ECO_PLACED_ODB))
 	HERON_ECO_NETLIST=$(ECO_NETLIST_ODB) HERON_ECO_PLACED=$(ECO_PLACED_ODB) HERON_ECO_LEAF_LIMIT=4 \
 		FILL_CELLS='$(ECO_FILL_CELLS)' openroad -no_init -threads 8 -exit eco/full_scale/place.tcl \
 		> $(dir $(ECO_PLACED_ODB))/place.log 2>&1 || { grep -E "ERROR|Failure" $(dir $(ECO_PLACED_ODB))/place.log | tail -5; exit 1; }
 	@grep -E "^eco (place|clock|scan): [^e]" $(dir $(ECO_PLACED_ODB))/place.log
+	@touch $@
 
 # Route the changed nets alone: cut a scratch window in which every other net is held as a special net, route it,
 # and copy the changed nets' wires into the placed database
@@ -145,12 +162,21 @@ ECO_LEFS = $(shell for name in TECH_LEF SC_LEF ADDITIONAL_LEFS; do \
 	$(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=/tmp print-$$name \
 	| sed -n "s/^$$name: //p"; done)
 
+ECO_ROUTE_KEY := $(call eco_hash,<(echo $(ECO_PLACE_KEY) 4 10) $(addprefix $(ECO_DIR)/,route_window.py route.tcl \
+	route_rounds.sh route_copy.py) <(grep "^export HERON_SPINE_DRIVERS" flow/config.mk))
+
+ECO_SPINE_DRIVERS = $(shell sed -n 's/^export HERON_SPINE_DRIVERS *= *//p' flow/config.mk)
+
 .PHONY: eco-route
 
-eco-route:
-	@test -s $(ECO_PLACED_ODB) || { echo "eco-route: $(ECO_PLACED_ODB) is missing; run eco-place first"; exit 1; }
-	@rm -rf $(ECO_ROUTE) && mkdir -p $(ECO_ROUTE)
-	HERON_ECO_LEFS="$(ECO_LEFS)" $(ECO_DIR)/route_rounds.sh $(ECO_START_ODB) $(ECO_PLACED_ODB) $(ECO_ROUTE) $(or $(NUM_CORES),8) 4 10
+eco-route: $(ECO_STEPS)/route-$(ECO_ROUTE_KEY)
+
+$(ECO_STEPS)/route-$(ECO_ROUTE_KEY): $(ECO_STEPS)/place-$(ECO_PLACE_KEY)
+	@rm -f $(ECO_STEPS)/route-* && rm -rf $(ECO_ROUTE) && mkdir -p $(ECO_ROUTE)
+	HERON_ECO_LEFS="$(ECO_LEFS)" HERON_ECO_SPINE_DRIVERS="$(ECO_SPINE_DRIVERS)" \
+		$(ECO_DIR)/route_rounds.sh $(ECO_START_ODB) $(ECO_PLACED_ODB) $(ECO_ROUTE) \
+		$(or $(NUM_CORES),8) 4 10
+	@touch $@
 
 # The whole patched RTL synthesized with the start release's synthesis settings, for sign-off's equiv
 ECO_RESYNTH := build/eco/resynth
@@ -175,11 +201,15 @@ ECO_CLOSE_ENV = HERON_SDC=$(abspath flow/constraints/heron_cec_func.sdc) HERON_E
 	HERON_ECO_ADD_CELLS=0 HERON_ECO_ROUTE_ITERATIONS=$(call config_value,HERON_ECO_ROUTE_ITERATIONS)
 ECO_CLOSED_ODB := $(ECO_CLOSE)/5_route.odb
 
+ECO_CLOSE_KEY := $(call eco_hash,<(echo $(ECO_ROUTE_KEY)) flow/scripts/eco.tcl flow/scripts/eco_apply.py \
+	flow/constraints/heron_cec_func.sdc <(grep "^export HERON_ECO_" flow/config.mk))
+
 .PHONY: eco-close
 
-eco-close:
-	@test -s $(ECO_ROUTED_ODB) || { echo "eco-close: $(ECO_ROUTED_ODB) is missing; run eco-route first"; exit 1; }
-	@rm -rf $(ECO_CLOSE) && mkdir -p $(ECO_CLOSE)
+eco-close: $(ECO_STEPS)/close-$(ECO_CLOSE_KEY)
+
+$(ECO_STEPS)/close-$(ECO_CLOSE_KEY): $(ECO_STEPS)/route-$(ECO_ROUTE_KEY)
+	@rm -f $(ECO_STEPS)/close-* && rm -rf $(ECO_CLOSE) && mkdir -p $(ECO_CLOSE)
 	$(ECO_CLOSE_ENV) HERON_ECO_IN=$(ECO_ROUTED_ODB) HERON_ECO_OUT=$(ECO_CLOSED_ODB) \
 		openroad -no_init -threads $(or $(NUM_CORES),8) -exit flow/scripts/eco.tcl > $(ECO_CLOSE)/eco.log 2>&1 \
 		|| { tail -20 $(ECO_CLOSE)/eco.log; exit 1; }
@@ -198,55 +228,26 @@ eco-close:
 	else \
 		echo "eco-close: the repair needs new cells or wires, which this target does not route"; exit 1; \
 	fi
+	@touch $@
 
 # Fill, final report and GDS by the flow's own steps, in a flow variant of the ECO's own
-ECO_FLOW := build/eco/flow
-ECO_RESULTS := $(ECO_FLOW)/results/asap7/heron_cec/full_scale
+FULL_SCALE_FLOW := build/eco/flow
+FULL_SCALE_RESULTS := $(FULL_SCALE_FLOW)/results/asap7/heron_cec/full_scale
 ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) \
-	WORK_HOME=$(abspath $(ECO_FLOW)) NUM_CORES=$(or $(NUM_CORES),8) \
+	WORK_HOME=$(abspath $(FULL_SCALE_FLOW)) NUM_CORES=$(or $(NUM_CORES),8) \
 	'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*' 'HERON_RTL=$(ECO_RTL)' \
-	HERON_FLOORPLAN=$(abspath $(ECO_FLOW)/floorplan) 'CORNERS=slow fast' FLOW_VARIANT=full_scale
+	HERON_FLOORPLAN=$(abspath $(FULL_SCALE_FLOW)/floorplan) 'CORNERS=slow fast' FLOW_VARIANT=full_scale
 
 .PHONY: eco-final
 
-eco-final:
-	@test -s $(ECO_CLOSED_ODB) || { echo "eco-final: $(ECO_CLOSED_ODB) is missing; run eco-close first"; exit 1; }
-	@rm -rf $(ECO_FLOW) && mkdir -p $(ECO_RESULTS)
-	cp $(ECO_CLOSED_ODB) $(ECO_RESULTS)/5_route.odb
-	cp $(dir $(ECO_START_ODB))/../base/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(ECO_FLOW)/final.log 2>&1 \
-		|| { tail -20 $(ECO_FLOW)/final.log; exit 1; }
-	@test -s $(ECO_RESULTS)/6_final.gds || { echo "eco-final: no GDS written"; exit 1; }
-	@sha1sum $(ECO_RESULTS)/6_final.odb | sed 's/^/eco-final: /'
+eco-final: $(ECO_STEPS)/final-$(ECO_CLOSE_KEY)
 
-# Views and the project's own checks on the ECO's final database, through the main Makefile's targets with its
-# database, views folder, configuration, chain lengths and RTL in place of the start release's
-ECO_FINAL_ODB := $(ECO_RESULTS)/6_final.odb
-ECO_VIEWS := build/eco/views
-ECO_SCAN_LENGTHS = $(shell awk '/^eco scan: chain [0-9]+ holds/ { n[$$4] = $$6 } /^eco scan: chain [0-9]+ gains/ { n[$$4] += $$6 } \
-	END { for (c in n) printf "+chain%d=%d ", c, n[c] }' $(dir $(ECO_PLACED_ODB))/place.log)
-ECO_MAKE = $(MAKE) --no-print-directory -f Makefile FINAL_ODB=$(ECO_FINAL_ODB) ECO_RESULTS=$(ECO_RESULTS) \
-	VIEWS=$(ECO_VIEWS) VIEWS_SELFTEST=build/eco/views_selftest CONFIG=signoff/heron_cec_eco.toml \
-	SPINE_ODB=$(ECO_FINAL_ODB) SCAN_BUILD=build/eco/scan FOUR_STATE_BUILD=build/eco/four_state 'BENCH_RTL=$(ECO_RTL)' \
-	'scan_lengths=$(ECO_SCAN_LENGTHS)' \
-	'VIEWS_BUILT=make -f eco/full_scale/eco.mk eco-views on the FULL_SCALE ECO'"'"'s final database, sha1 $$(sha1sum $(ECO_FINAL_ODB) | cut -c1-20)'
-ECO_CHECKS := check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan four-state \
-	check-views check-spine
-
-.PHONY: eco-views eco-checks
-
-eco-views:
-	@test -s $(ECO_FINAL_ODB) || { echo "eco-views: $(ECO_FINAL_ODB) is missing; run eco-final first"; exit 1; }
-	@rm -rf $(ECO_VIEWS)
-	$(ECO_MAKE) views
-
-eco-checks:
-	@test -s $(ECO_FINAL_ODB) || { echo "eco-checks: $(ECO_FINAL_ODB) is missing; run eco-final first"; exit 1; }
-	@test -n "$(ECO_SCAN_LENGTHS)" || { echo "eco-checks: no chain lengths in the placement log"; exit 1; }
-	@failed=""; \
-	for check in $(ECO_CHECKS); do \
-		echo "eco checks: $$check"; \
-		$(ECO_MAKE) $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "eco checks: FAILED$$failed"; exit 1; fi; \
-	echo "eco checks: all passed"
+$(ECO_STEPS)/final-$(ECO_CLOSE_KEY): $(ECO_STEPS)/close-$(ECO_CLOSE_KEY)
+	@rm -f $(ECO_STEPS)/final-* && rm -rf $(FULL_SCALE_FLOW) && mkdir -p $(FULL_SCALE_RESULTS)
+	cp $(ECO_CLOSED_ODB) $(FULL_SCALE_RESULTS)/5_route.odb
+	cp $(dir $(ECO_START_ODB))/../base/5_route.sdc $(FULL_SCALE_RESULTS)/5_route.sdc
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(FULL_SCALE_FLOW)/final.log 2>&1 \
+		|| { tail -20 $(FULL_SCALE_FLOW)/final.log; exit 1; }
+	@test -s $(FULL_SCALE_RESULTS)/6_final.gds || { echo "eco-final: no GDS written"; exit 1; }
+	@sha1sum $(FULL_SCALE_RESULTS)/6_final.odb | sed 's/^/eco-final: /'
+	@touch $@

@@ -3,7 +3,8 @@
 # ROUNDS rounds: when a round leaves markers, the held nets that they name are routed again with the changed nets
 # in the next round. The clean round's wires are copied into the placed database (route_copy.py).
 #
-# Usage: route_rounds.sh START_ODB PLACED_ODB OUT_DIR THREADS ROUNDS ITERATIONS, with HERON_ECO_LEFS set
+# Usage: route_rounds.sh START_ODB PLACED_ODB OUT_DIR THREADS ROUNDS ITERATIONS, with HERON_ECO_LEFS and
+# HERON_ECO_SPINE_DRIVERS set
 set -euo pipefail
 start=$1 placed=$2 out=$3 threads=$4 rounds=$5 iterations=$6
 here=$(cd "$(dirname "$0")" && pwd)
@@ -12,7 +13,8 @@ for round in $(seq 1 "$rounds"); do
   dir=$out/round$round
   mkdir -p "$dir"
   openroad -no_init -threads 1 -python -exit "$here/route_window.py" --start "$start" --placed "$placed" \
-    --out "$dir/scratch.def" --nets "$dir/nets.txt" --also "$out/also.txt" > "$dir/window.log" 2>&1 \
+    --out "$dir/scratch.def" --nets "$dir/nets.txt" --also "$out/also.txt" \
+    --spine-drivers "$HERON_ECO_SPINE_DRIVERS" > "$dir/window.log" 2>&1 \
     || { tail -5 "$dir/window.log"; exit 1; }
   grep "^route window:" "$dir/window.log" | sed "s/^/round $round: /"
   if /usr/bin/time -v -o "$dir/route.time" env HERON_ECO_SCRATCH="$dir/scratch.def" \

@@ -21,6 +21,7 @@ Run with: openroad -no_init -python -exit eco/full_scale/route_window.py --start
     --out SCRATCH --nets NETS [--margin UM] [--halo UM]
 """
 import argparse
+import fnmatch
 import sys
 
 import odb
@@ -56,6 +57,14 @@ def inside(box, window):
         and box.yMax() <= window.yMax()
 
 
+def on_spine(net, drivers):
+    """Whether a trunk, feed or tap buffer of the clock spine drives the net"""
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal() and any(fnmatch.fnmatchcase(iterm.getInst().getName(), pattern) for pattern in drivers):
+            return True
+    return False
+
+
 def is_supply(net):
     return net.getSigType() in ("POWER", "GROUND")
 
@@ -74,6 +83,7 @@ def main():
     parser.add_argument("--margin", type=float, default=10.0, help="um around the changed nets' cells")
     parser.add_argument("--halo", type=float, default=4.0, help="um beyond the window whose shapes stay")
     parser.add_argument("--also", help="file of more nets to route, such as those an earlier round's markers named")
+    parser.add_argument("--spine-drivers", default="", help="patterns of the clock spine's buffers, whose nets stay held")
     parser.add_argument("--layers", default="M2 M3 M4 M5 M6 M7", help="routing layers blocked outside the window")
     args = parser.parse_args()
 
@@ -107,14 +117,15 @@ def main():
             net = block.findNet(name)
             if net is None:
                 fail(f"net {name} of {args.also} is not in the placed database")
-            # Supplies, ports and the clock tree's nets stay held: they cannot be routed again in the window
-            if is_supply(net) or net.isSpecial() or net.getBTerms() or net.getSigType() == "CLOCK":
+            # Supplies, ports and the clock spine's nets stay held. The spine keeps its own guides and rule, which
+            # the window's route would not give it; clock leaves route on the signal layers like any net.
+            if is_supply(net) or net.isSpecial() or net.getBTerms() or on_spine(net, args.spine_drivers.split()):
                 kept.append(name)
                 continue
             changed.append(net)
             added += 1
         print(f"route window: {added} more nets that an earlier round's markers named; {len(kept)} such nets stay "
-              f"held (supply, port or clock): {' '.join(kept)}")
+              f"held (supply, port or clock spine): {' '.join(kept)}")
     for net in changed:
         if net.isSpecial():
             fail(f"changed net {net.getName()} is special")

@@ -721,8 +721,11 @@ Where the cells go, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The flag logic goes into free rows next to the descrambler's and the quantizer's output registers; the counters
-  and the read-path gates next to ``u_regs``. Only fill and decap cells in those rows give way. No signed-off cell
-  is moved, resized or removed; hold and slew repair of the new nets adds buffers only.
+  and the read-path gates next to ``u_regs``. Each new cell is seeded at the mean of its placed neighbours and
+  legalized by the detailed placer with every start cell locked. Only fill and decap cells give way: those that a
+  new cell overlaps are removed, the rest keep their names and places, and what is left of each removed span is
+  filled again with fill of its threshold voltage. No signed-off cell is moved, resized or removed; hold and slew
+  repair of the new nets adds buffers only.
 - Every new flop is a scan flop (``SDFHx1``) on ``clk``, the core clock, hung on a leaf net of the core tree that
   drives ungated registers, near the flop. The tree was built with clusters of up to 20 sinks, and many leaves are
   full (of the 24 ungated leaves nearest the three areas, 23 hold 20 sinks and one holds 9, from
@@ -733,6 +736,18 @@ Where the cells go, clocks and scan
 - Each new flop is stitched into the core chain whose strip holds it, between two flops that follow each other in
   that chain, choosing the pair that adds the least wire. Its ``SE`` pin joins the nearest ``scan_en`` net. The ECO
   prints the chains' new lengths for the scan shift simulation. No chain ends on a new flop.
+
+Route
+~~~~~
+
+Only the changed nets are routed: the new nets and every start net whose pins changed (the registers' QN nets
+that the new logic reads, the response registers' old D nets, the clock leaves, scan enables and scan links that
+gain a pin). Every other wire is held. In a window around the changed nets' cells, each other net is made a
+special net with its wires copied as special wires, which both routers keep, and the window is routed with the
+flow's layers and settings. The changed nets' new wires are then copied into the placed database. When a window
+route leaves markers, the held nets that they name are routed again with the changed nets in the next round, up to
+four rounds; the supplies, the nets on ports and the clock spine's nets stay held. The spine keeps its wires, rule
+and layers, which ``make check-spine`` checks on the ECO's final database.
 
 What stays
 ~~~~~~~~~~

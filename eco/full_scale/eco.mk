@@ -140,7 +140,8 @@ $(ECO_STEPS)/netlist-$(ECO_NETLIST_KEY): $(ECO_SYNTH)/synth-$(ECO_SYNTH_KEY)
 ECO_PLACED_ODB := build/eco/place/eco_placed.odb
 ECO_FILL_CELLS := $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10,$(foreach vt,L R SL,$(cell)_ASAP7_75t_$(vt)))
 
-ECO_PLACE_KEY := $(call eco_hash,<(echo $(ECO_NETLIST_KEY) $(ECO_FILL_CELLS)) $(ECO_DIR)/place.tcl)
+ECO_PLACE_KEY := $(call eco_hash,<(echo $(ECO_NETLIST_KEY) $(ECO_FILL_CELLS) 4 15 BUFx2_ASAP7_75t_R) $(ECO_DIR)/place.tcl \
+	flow/constraints/heron_cec_shift.sdc flow/scripts/corner.tcl)
 
 .PHONY: eco-place
 
@@ -149,9 +150,10 @@ eco-place: $(ECO_STEPS)/place-$(ECO_PLACE_KEY)
 $(ECO_STEPS)/place-$(ECO_PLACE_KEY): $(ECO_STEPS)/netlist-$(ECO_NETLIST_KEY)
 	@rm -f $(ECO_STEPS)/place-* && mkdir -p $(dir $(ECO_PLACED_ODB))
 	HERON_ECO_NETLIST=$(ECO_NETLIST_ODB) HERON_ECO_PLACED=$(ECO_PLACED_ODB) HERON_ECO_LEAF_LIMIT=4 \
+		HERON_ECO_HOLD_TARGET=15 HERON_ECO_HOLD_BUFFER=BUFx2_ASAP7_75t_R \
 		FILL_CELLS='$(ECO_FILL_CELLS)' openroad -no_init -threads 8 -exit eco/full_scale/place.tcl \
 		> $(dir $(ECO_PLACED_ODB))/place.log 2>&1 || { grep -E "ERROR|Failure" $(dir $(ECO_PLACED_ODB))/place.log | tail -5; exit 1; }
-	@grep -E "^eco (place|clock|scan): [^e]" $(dir $(ECO_PLACED_ODB))/place.log
+	@grep -E "^eco (place|clock|scan|hold): [^e]" $(dir $(ECO_PLACED_ODB))/place.log
 	@touch $@
 
 # Route the changed nets alone: cut a scratch window in which every other net is held as a special net, route it,
@@ -162,7 +164,7 @@ ECO_LEFS = $(shell for name in TECH_LEF SC_LEF ADDITIONAL_LEFS; do \
 	$(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=/tmp print-$$name \
 	| sed -n "s/^$$name: //p"; done)
 
-ECO_ROUTE_KEY := $(call eco_hash,<(echo $(ECO_PLACE_KEY) 4 10) $(addprefix $(ECO_DIR)/,route_window.py route.tcl \
+ECO_ROUTE_KEY := $(call eco_hash,<(echo $(ECO_PLACE_KEY) 4 10 $(call config_value,HERON_ECO_ROUTE_ITERATIONS)) $(addprefix $(ECO_DIR)/,route_window.py route.tcl \
 	route_rounds.sh route_copy.py) <(grep "^export HERON_SPINE_DRIVERS" flow/config.mk))
 
 ECO_SPINE_DRIVERS = $(shell sed -n 's/^export HERON_SPINE_DRIVERS *= *//p' flow/config.mk)
@@ -175,7 +177,7 @@ $(ECO_STEPS)/route-$(ECO_ROUTE_KEY): $(ECO_STEPS)/place-$(ECO_PLACE_KEY)
 	@rm -f $(ECO_STEPS)/route-* && rm -rf $(ECO_ROUTE) && mkdir -p $(ECO_ROUTE)
 	HERON_ECO_LEFS="$(ECO_LEFS)" HERON_ECO_SPINE_DRIVERS="$(ECO_SPINE_DRIVERS)" \
 		$(ECO_DIR)/route_rounds.sh $(ECO_START_ODB) $(ECO_PLACED_ODB) $(ECO_ROUTE) \
-		$(or $(NUM_CORES),8) 4 10
+		$(or $(NUM_CORES),8) 4 10 $(call config_value,HERON_ECO_ROUTE_ITERATIONS)
 	@touch $@
 
 # The whole patched RTL synthesized with the start release's synthesis settings, for sign-off's equiv

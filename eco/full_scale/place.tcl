@@ -109,117 +109,6 @@ foreach inst $new_cells {
 }
 puts [format "eco place: new cells legalized, largest move %.1f um from the seed" $worst]
 
-# Give the start cells their statuses back, and stop if any of them moved
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $places $name] && [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]] } {
-    incr moved
-  }
-  if { [dict exists $statuses $name] && [dict get $statuses $name] eq "PLACED" } {
-    $inst setPlacementStatus PLACED
-  }
-}
-
-if { $moved != 0 } {
-  utl::error FLW 935 "$moved start cells moved in legalization"
-}
-puts "eco place: no start cell moved"
-
-# Put back every fill and decap cell, under its own name and place, that no new cell overlaps
-set new_boxes {}
-foreach inst $new_cells {
-  set box [$inst getBBox]
-  lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set restored 0
-set given_way {}
-foreach fill $fill_cells {
-  lassign $fill name master x y orient status width height
-  set overlap 0
-  foreach box $new_boxes {
-    lassign $box x0 y0 x1 y1
-    if { $x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0 } {
-      set overlap 1
-      break
-    }
-  }
-  if { $overlap } {
-    lappend given_way $name
-    continue
-  }
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-  incr restored
-}
-puts "eco place: $restored fill and decap cells put back, [llength $given_way] gave way to new cells"
-
-# Fill what the new cells leave of each removed fill cell's span with fill of that cell's threshold voltage, widest
-# first, as the flow's filler placement would, so that no other fill cell changes
-set fill_masters [dict create]
-foreach name $::env(FILL_CELLS) {
-  set master [$db findMaster $name]
-  regexp {_([A-Z]+)$} $name -> vt
-  dict lappend fill_masters $vt [list [$master getWidth] $master]
-}
-set new_fill 0
-foreach fill $fill_cells {
-  lassign $fill name master x y orient status width height
-  if { [lsearch -exact $given_way $name] < 0 } {
-    continue
-  }
-  regexp {_([A-Z]+)$} $master -> vt
-  set pieces [list [list $x [expr { $x + $width }]]]
-  foreach box $new_boxes {
-    lassign $box x0 y0 x1 y1
-    if { $y0 >= $y + $height || $y1 <= $y } {
-      continue
-    }
-    set cut {}
-    foreach piece $pieces {
-      lassign $piece a b
-      if { $x1 <= $a || $x0 >= $b } {
-        lappend cut $piece
-        continue
-      }
-      if { $x0 > $a } {
-        lappend cut [list $a $x0]
-      }
-      if { $x1 < $b } {
-        lappend cut [list $x1 $b]
-      }
-    }
-    set pieces $cut
-  }
-  foreach piece $pieces {
-    lassign $piece a b
-    while { $a < $b } {
-      set chosen ""
-      foreach entry [lsort -integer -decreasing -index 0 [dict get $fill_masters $vt]] {
-        if { [lindex $entry 0] <= $b - $a } {
-          set chosen [lindex $entry 1]
-          break
-        }
-      }
-      if { $chosen eq "" } {
-        utl::error FLW 938 "a gap of [expr { $b - $a }] at ($a, $y) is narrower than every fill cell"
-      }
-      set inst [odb::dbInst_create $block $chosen "eco_fill_$new_fill"]
-      $inst setOrient $orient
-      $inst setLocation $a $y
-      $inst setPlacementStatus PLACED
-      incr new_fill
-      set a [expr { $a + [$chosen getWidth] }]
-    }
-  }
-}
-puts "eco place: $new_fill new fill and decap cells in the spans left free"
-set given_way_file [open $::env(HERON_ECO_PLACED).removed w]
-puts $given_way_file [join [lsort $given_way] "\n"]
-close $given_way_file
-
 # Hang each new flop on the nearest free clock leaf that has room
 set leaves {}
 foreach net [$block getNets] {
@@ -340,6 +229,7 @@ puts "eco scan: [llength $links] direct links between chain flops outside chain 
 # Join each new flop to its neighbour's scan enable net and splice it into the direct link that costs least wire
 set scan_nets [dict create]
 set used [dict create]
+set spliced {}
 foreach item $flops {
   set flop [lindex $item 0]
   lassign [center $flop] fx fy
@@ -367,12 +257,167 @@ foreach item $flops {
   [$inst findITerm SI] connect [[$flop findITerm QN] getNet]
   [$flop findITerm SE] connect [[$inst findITerm SE] getNet]
   dict incr scan_nets $chain
+  lappend spliced [$flop findITerm SI] [$inst findITerm SI]
   puts [format "eco scan: %s into chain %d between %s and %s, %.1f um more wire" [$flop getName] $chain \
     [$driver getName] [$inst getName] [expr { $best_cost / 1000.0 }]]
 }
 dict for { chain count } $scan_nets {
   puts "eco scan: chain $chain gains $count flops, [dict get $chain_length $chain] to [expr { [dict get $chain_length $chain] + $count }]"
 }
+
+# Buffer the new scan links for hold in shift mode at FF. The flow's hold repair buffered the old links, and a new
+# flop on another clock leaf can launch early enough to miss by about 10 ps on placement parasitics.
+source flow/scripts/corner.tcl
+read_corner FF
+set ::clock_tree_built 1
+read_sdc flow/constraints/heron_cec_shift.sdc
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set hold_target $::env(HERON_ECO_HOLD_TARGET)
+set hold_buffers 0
+foreach iterm $spliced {
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  for { set round 0 } { $round < 3 } { incr round } {
+    set slack [get_property [get_pins $pin_name] slack_min]
+    if { $slack eq "" || $slack >= $hold_target } {
+      break
+    }
+    insert_buffer -buffer_cell $::env(HERON_ECO_HOLD_BUFFER) -load_pins [get_pins $pin_name] \
+      -buffer_name eco_hold_$hold_buffers -net_name eco_net_hold_$hold_buffers
+    incr hold_buffers
+    estimate_parasitics -placement
+  }
+  puts [format "eco hold: %s %.1f ps at FF in shift mode" $pin_name [get_property [get_pins $pin_name] slack_min]]
+}
+puts "eco hold: $hold_buffers buffers on [expr { [llength $spliced] }] new scan links"
+
+# Legalize the hold buffers with every other cell locked
+foreach inst $new_cells {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $new_cells {
+  $inst setPlacementStatus PLACED
+}
+set new_cells {}
+foreach inst [$block getInsts] {
+  if { [string match "${prefix}*" [$inst getName]] && ![string match "${prefix}fill_*" [$inst getName]] } {
+    lappend new_cells $inst
+  }
+}
+check_placement -verbose
+
+# Give the start cells their statuses back, and stop if any of them moved
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $places $name] && [dict get $places $name] ne [list {*}[$inst getLocation] [$inst getOrient]] } {
+    incr moved
+  }
+  if { [dict exists $statuses $name] && [dict get $statuses $name] eq "PLACED" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+if { $moved != 0 } {
+  utl::error FLW 935 "$moved start cells moved in legalization"
+}
+puts "eco place: no start cell moved"
+
+# Put back every fill and decap cell, under its own name and place, that no new cell overlaps
+set new_boxes {}
+foreach inst $new_cells {
+  set box [$inst getBBox]
+  lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set restored 0
+set given_way {}
+foreach fill $fill_cells {
+  lassign $fill name master x y orient status width height
+  set overlap 0
+  foreach box $new_boxes {
+    lassign $box x0 y0 x1 y1
+    if { $x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0 } {
+      set overlap 1
+      break
+    }
+  }
+  if { $overlap } {
+    lappend given_way $name
+    continue
+  }
+  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  incr restored
+}
+puts "eco place: $restored fill and decap cells put back, [llength $given_way] gave way to new cells"
+
+# Fill what the new cells leave of each removed fill cell's span with fill of that cell's threshold voltage, widest
+# first, as the flow's filler placement would, so that no other fill cell changes
+set fill_masters [dict create]
+foreach name $::env(FILL_CELLS) {
+  set master [$db findMaster $name]
+  regexp {_([A-Z]+)$} $name -> vt
+  dict lappend fill_masters $vt [list [$master getWidth] $master]
+}
+set new_fill 0
+foreach fill $fill_cells {
+  lassign $fill name master x y orient status width height
+  if { [lsearch -exact $given_way $name] < 0 } {
+    continue
+  }
+  regexp {_([A-Z]+)$} $master -> vt
+  set pieces [list [list $x [expr { $x + $width }]]]
+  foreach box $new_boxes {
+    lassign $box x0 y0 x1 y1
+    if { $y0 >= $y + $height || $y1 <= $y } {
+      continue
+    }
+    set cut {}
+    foreach piece $pieces {
+      lassign $piece a b
+      if { $x1 <= $a || $x0 >= $b } {
+        lappend cut $piece
+        continue
+      }
+      if { $x0 > $a } {
+        lappend cut [list $a $x0]
+      }
+      if { $x1 < $b } {
+        lappend cut [list $x1 $b]
+      }
+    }
+    set pieces $cut
+  }
+  foreach piece $pieces {
+    lassign $piece a b
+    while { $a < $b } {
+      set chosen ""
+      foreach entry [lsort -integer -decreasing -index 0 [dict get $fill_masters $vt]] {
+        if { [lindex $entry 0] <= $b - $a } {
+          set chosen [lindex $entry 1]
+          break
+        }
+      }
+      if { $chosen eq "" } {
+        utl::error FLW 938 "a gap of [expr { $b - $a }] at ($a, $y) is narrower than every fill cell"
+      }
+      set inst [odb::dbInst_create $block $chosen "eco_fill_$new_fill"]
+      $inst setOrient $orient
+      $inst setLocation $a $y
+      $inst setPlacementStatus PLACED
+      incr new_fill
+      set a [expr { $a + [$chosen getWidth] }]
+    }
+  }
+}
+puts "eco place: $new_fill new fill and decap cells in the spans left free"
+set given_way_file [open $::env(HERON_ECO_PLACED).removed w]
+puts $given_way_file [join [lsort $given_way] "\n"]
+close $given_way_file
 
 # Connect the new cells' supplies and check the whole placement, fill included
 global_connect

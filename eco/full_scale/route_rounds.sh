@@ -1,17 +1,25 @@
 #!/bin/bash
 # Route the ECO's changed nets in a window with every other net held (route_window.py, route.tcl), in up to
 # ROUNDS rounds: when a round leaves markers, the held nets that they name are routed again with the changed nets
-# in the next round. The clean round's wires are copied into the placed database (route_copy.py).
+# in the next round. The first two rounds stop after SHORT iterations, which is enough to name the nets in the way;
+# later rounds run to LONG iterations or to no marker. The clean round's wires are copied into the placed database
+# (route_copy.py). FIRST, when given, resumes at that round from the nets that OUT_DIR/also.txt lists.
 #
-# Usage: route_rounds.sh START_ODB PLACED_ODB OUT_DIR THREADS ROUNDS ITERATIONS, with HERON_ECO_LEFS and
+# Usage: route_rounds.sh START_ODB PLACED_ODB OUT_DIR THREADS ROUNDS SHORT LONG [FIRST], with HERON_ECO_LEFS and
 # HERON_ECO_SPINE_DRIVERS set
 set -euo pipefail
-start=$1 placed=$2 out=$3 threads=$4 rounds=$5 iterations=$6
+start=$1 placed=$2 out=$3 threads=$4 rounds=$5 short=$6 long=$7 first=${8:-1}
 here=$(cd "$(dirname "$0")" && pwd)
-: > "$out/also.txt"
-for round in $(seq 1 "$rounds"); do
+if [ "$first" -eq 1 ]; then
+  : > "$out/also.txt"
+fi
+for round in $(seq "$first" "$rounds"); do
+  iterations=$short
+  if [ "$round" -gt 2 ]; then
+    iterations=$long
+  fi
   dir=$out/round$round
-  mkdir -p "$dir"
+  rm -rf "$dir" && mkdir -p "$dir"
   openroad -no_init -threads 1 -python -exit "$here/route_window.py" --start "$start" --placed "$placed" \
     --out "$dir/scratch.def" --nets "$dir/nets.txt" --also "$out/also.txt" \
     --spine-drivers "$HERON_ECO_SPINE_DRIVERS" > "$dir/window.log" 2>&1 \

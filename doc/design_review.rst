@@ -315,8 +315,9 @@ the release 1.1 bench and ECO sign-off, which had not run when this table was wr
        held in one idle cycle, the write goes, yet the new term would load ``FULL_SCALE`` into ``s_axil_rdata``.
      - major
      - A read is taken only while ``aw_held`` and ``w_held`` are not both set, as in the RTL.
-     - ``eco-hookup-proof`` (and its failing copy without the rule); ECO sign-off ``equiv``. No bench step holds
-       the two requests together yet.
+     - ``eco-hookup-proof`` (and its failing copy without the rule); ``test=full_scale``, three pairs of a write
+       and a read offered in one idle cycle, which a copy of the patched RTL without the rule fails; ECO sign-off
+       ``equiv``
    * - E-4
      - No rule said which count a read returns when it meets a count, so a bench cannot predict a read taken
        during a slot of limit bins to within 3.

@@ -48,3 +48,17 @@ held:
   ``route_copy.py`` copies the changed nets' wires into the placed database, which never passes through the router.
 - When a round leaves markers, the held nets that they name are routed again with the changed nets in the next
   round. A held net stays held if it is a supply, reaches a port or belongs to the clock tree.
+
+Trials before the route that stands:
+
+- With every other net held and the window read from ``.odb``, the detailed router left 53 markers after 10
+  iterations, each a short or spacing error between a changed net and a held one, and then crashed while writing
+  its access points back (signal 11 in ``dbITerm::setAccessPoint``). The window now goes to the router as DEF with
+  the flow's LEFs, which ended normally.
+- The first rounds kept every clock net held. The third round then ended on one short between a changed net and a
+  held clock leaf (``clknet_leaf_2_clock_axil_trunk_2_net``), which no later round could clear. Only the clock
+  spine's nets (driven by ``HERON_SPINE_DRIVERS``) now stay held; a leaf routes on the signal layers like any net.
+- Rounds of 10 iterations left 34 and then 26 markers, still falling at the tenth iteration, so the rounds after
+  the second run to the flow's 64 iterations (the router stops once none is left).
+- Shift-mode hold at FF, read on placement parasitics after the first placement, was -11.6 ps on a spliced link.
+  ``place.tcl`` now buffers the new links before the route (below), and the route was run again from the start.

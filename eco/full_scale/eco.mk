@@ -253,3 +253,20 @@ $(ECO_STEPS)/final-$(ECO_CLOSE_KEY): $(ECO_STEPS)/close-$(ECO_CLOSE_KEY)
 	@test -s $(FULL_SCALE_RESULTS)/6_final.gds || { echo "eco-final: no GDS written"; exit 1; }
 	@sha1sum $(FULL_SCALE_RESULTS)/6_final.odb | sed 's/^/eco-final: /'
 	@touch $@
+
+# A listed miss: a register reset at offset 0 of a sequence-store write rewrites sequence word 0, in release 1.0.2's
+# RTL and in 1.1's, where the interface keeps the store's contents. The check stays out of tb.patch until the RTL
+# is fixed; this target shows that it still fails, and fails itself once the check passes.
+ECO_MISS := build/eco/known_miss
+
+.PHONY: eco-known-miss
+
+eco-known-miss: $(ECO_SOURCES_STAMP)
+	@rm -rf $(ECO_MISS) && cp -r $(ECO_SRC) $(ECO_MISS)
+	patch -d $(ECO_MISS) -p1 --batch --fuzz=0 < $(ECO_DIR)/tb_word0_check.patch
+	-cd $(ECO_MISS) && $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_RUNS=registers > bench.log 2>&1
+	@if grep -q "changed word 0" $(ECO_MISS)/build/bench/registers.log; then \
+		grep -m 1 "changed word 0" $(ECO_MISS)/build/bench/registers.log | sed 's/^/eco-known-miss: still fails: /'; \
+	else \
+		echo "eco-known-miss: the word-0 check no longer fails ($(ECO_MISS)/build/bench/registers.log)"; exit 1; \
+	fi

@@ -1,14 +1,47 @@
 diff -ruN a/tb/bench.mk b/tb/bench.mk
 --- a/tb/bench.mk
 +++ b/tb/bench.mk
-@@ -4,7 +4,7 @@
+@@ -4,7 +4,9 @@
  BENCH_PERIOD_NS ?= 0.889
  BENCH_SEED      ?= 1
  BENCH_JOBS      ?= 4
 -BENCH_RUNS      ?= workload reset framing backpressure config gaps sequence registers receiver exponents
 +BENCH_RUNS      ?= workload reset framing backpressure config gaps sequence registers receiver exponents full_scale
++BENCH_START_RUN ?= registers
++BENCH_START_SEEDS ?= 2 3 4 5 6 7
  BENCH_OR_RUN    ?= workload
  BENCH_ICARUS_RUN ?= registers
+ 
+@@ -26,7 +28,9 @@
+ 		$(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB) > $(BENCH_BUILD)/verilator.log 2>&1 \
+ 		|| (tail -40 $(BENCH_BUILD)/verilator.log; exit 1)
+ 
+-# Verilator closes a run with notes of its own that begin with "- ", so the verdict is the last other line
++# Verilator closes a run with notes of its own that begin with "- ", so the verdict is the last other line.
++# A flop that only a reset defines can pass from one start state and fail from another, so the short
++# register run repeats from other random start states.
+ bench: $(BENCH_BUILD)/verilator/Vheron_cec_tb
+ 	@passed=0; failed=0; \
+ 	for run in $(BENCH_RUNS); do \
+@@ -43,6 +47,19 @@
+ 		fi; \
+ 		grep "^FIGURE" $$log | sed 's/^/    /'; \
+ 	done; \
++	for seed in $(BENCH_START_SEEDS); do \
++		log=$(BENCH_BUILD)/$(BENCH_START_RUN)_start_$$seed.log; \
++		start=$$(date +%s%N); \
++		timeout 120 $< +verilator+quiet +verilator+rand+reset+2 +verilator+seed+$$seed +test=$(BENCH_START_RUN) \
++			+period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
++		milliseconds=$$(( ($$(date +%s%N) - start) / 1000000 )); \
++		if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ]; then \
++			passed=$$((passed + 1)); echo "bench: test=$(BENCH_START_RUN) from start state $$seed passed in $$milliseconds ms"; \
++		else \
++			failed=$$((failed + 1)); echo "bench: test=$(BENCH_START_RUN) from start state $$seed FAILED in $$milliseconds ms ($$log)"; \
++			grep -m 5 -E "ERROR|BENCH FAIL|%Error|%Fatal" $$log | sed 's/^/    /'; \
++		fi; \
++	done; \
+ 	echo "$$passed passed, $$failed failed"; \
+ 	[ $$failed -eq 0 ]
  
 diff -ruN a/tb/heron_cec_tb.sv b/tb/heron_cec_tb.sv
 --- a/tb/heron_cec_tb.sv
@@ -26,7 +59,63 @@ diff -ruN a/tb/heron_cec_tb.sv b/tb/heron_cec_tb.sv
      localparam logic [31:0] USER_MASK  = 32'hBF3F_3F3F;
      localparam logic [1:0]  RESP_OKAY   = 2'd0;
      localparam logic [1:0]  RESP_SLVERR = 2'd2;
-@@ -1415,7 +1416,7 @@
+@@ -318,6 +319,9 @@
+         if (core_reset_edges >= 3 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0)) begin
+             report_error("s_axis_tready or m_axis_tvalid high during rst_n");
+         end
++        if (core_reset_edges >= 3 && {m_axis_tlast, m_axis_tuser} !== 2'b00) begin
++            report_error($sformatf("m_axis_tlast %b or m_axis_tuser %b high during rst_n", m_axis_tlast, m_axis_tuser));
++        end
+         if (!s_axil_aclk && axil_reset_edges >= 3) begin
+             if ({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid} !== 5'b0) begin
+                 report_error("s_axil ready or valid output high during s_axil_aresetn");
+@@ -426,6 +430,7 @@
+     int          score_index = 0;
+     int          tuser_words = 0;
+     int          ready_percent = 100;
++    bit          hold_last_word = 1'b0;
+     int          output_segments = 0;
+     bit          output_at_segment_start = 1'b1;
+     bit          output_first_recorded = 1'b0;
+@@ -488,6 +493,9 @@
+     always @(negedge clk) begin
+         // Decide tready first, because it meets the tvalid seen now at the next rising edge
+         m_axis_tready = ready_percent >= 100 || random_below(100) < ready_percent;
++        if (hold_last_word && m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1) begin
++            m_axis_tready = 1'b0;
++        end
+ 
+         // Drop segment tracking while the core is in reset, since a reset cuts the stream
+         if (core_reset_edges != 0) begin
+@@ -1189,6 +1197,27 @@
+         expect_register(ADDRESS_FRAMING2, 32'd0, "FRAMING2 after CLEAR");
+         expect_register(ADDRESS_LATENCY, 32'h0000_00FF, "LATENCY after CLEAR");
+         expect_register(ADDRESS_STATUS, {24'd0, 6'd3, 1'b0, 1'b1}, "STATUS after the last symbol");
++
++        // One-beat symbol, then part of its next segment
++        restart_output_tracking(SCORE_IGNORE);
++        for (int i = beat_count; i <= beat_count + 400; i++) begin
++            stimulus[i] = '0;
++        end
++        stimulus[beat_count][129:128] = 2'b11;
++        stream_beats(beat_count, beat_count + 401);
++        wait_stream_done(2000);
++        expect_register(ADDRESS_FRAMING0, 32'd1, "FRAMING0 after a one-beat symbol");
++        expect_register(ADDRESS_FRAMING1, 32'd0, "FRAMING1 after a one-beat symbol");
++        expect_register(ADDRESS_FRAMING2, 32'd0, "FRAMING2 after a one-beat symbol");
++        $display("early tlast counted at cycle %0d", cycle);
++
++        // Core reset with a segment in the pipeline and one in the grid
++        pulse_core_reset(16);
++        wait_cycles(8);
++        expect_register(ADDRESS_FRAMING0, 32'd0, "FRAMING0 after rst_n");
++        expect_register(ADDRESS_FRAMING1, 32'd0, "FRAMING1 after rst_n");
++        expect_register(ADDRESS_FRAMING2, 32'd0, "FRAMING2 after rst_n");
++        $display("framing counters after rst_n checked at cycle %0d", cycle);
+     endtask
+ 
+     // ------------------------------------------------------------------
+@@ -1415,7 +1444,7 @@
          logic [31:0] data;
          logic [31:0] windows [0:1];
          logic [1:0]  response;
@@ -35,7 +124,7 @@ diff -ruN a/tb/heron_cec_tb.sv b/tb/heron_cec_tb.sv
          watchdog_cycles = 40000;
  
          // Reset values
-@@ -1431,6 +1432,7 @@
+@@ -1431,6 +1460,7 @@
          expect_register(ADDRESS_WINDOWS0, 32'd0, "WINDOWS0 reset value");
          expect_register(ADDRESS_WINDOWS1, 32'd0, "WINDOWS1 reset value");
          expect_register(ADDRESS_SYMBOLS, 32'd0, "SYMBOLS reset value");
@@ -43,7 +132,7 @@ diff -ruN a/tb/heron_cec_tb.sv b/tb/heron_cec_tb.sv
          for (int u = 0; u < 8; u++) begin
              expect_register(ADDRESS_USER0 + 13'(4 * u), 32'd0, "USER reset value");
          end
-@@ -1459,7 +1461,7 @@
+@@ -1459,7 +1489,7 @@
          $display("field masks checked at cycle %0d", cycle);
  
          // Writes to read-only registers are ignored and answered OKAY
@@ -52,7 +141,7 @@ diff -ruN a/tb/heron_cec_tb.sv b/tb/heron_cec_tb.sv
              if (a == ADDRESS_CONFIG || a == ADDRESS_APPLY || a == ADDRESS_CLEAR) begin
                  continue;
              end
-@@ -1469,8 +1471,8 @@
+@@ -1469,8 +1499,8 @@
          end
  
          // Unmapped addresses
@@ -63,7 +152,7 @@ diff -ruN a/tb/heron_cec_tb.sv b/tb/heron_cec_tb.sv
              expect_response(1'b0, unmapped[i], RESP_DECERR);
              expect_response(1'b1, unmapped[i], RESP_DECERR);
          end
-@@ -1519,6 +1521,23 @@
+@@ -1519,6 +1549,23 @@
          write_register(ADDRESS_CLEAR, 32'd1);
          expect_register(ADDRESS_CLEAR, 32'd0, "CLEAR after a write");
          expect_register(ADDRESS_LATENCY, 32'h0000_00FF, "LATENCY after CLEAR");
@@ -87,7 +176,30 @@ diff -ruN a/tb/heron_cec_tb.sv b/tb/heron_cec_tb.sv
          expect_register(ADDRESS_ID, ID_VALUE, "ID at the end");
      endtask
  
-@@ -1859,6 +1878,673 @@
+@@ -1772,6 +1819,22 @@
+         finish_words(40000);
+         read_latency();
+         expect_register(ADDRESS_SYMBOLS, 32'd1, "SYMBOLS after both resets");
++
++        // Core reset with a segment's last word waiting on m_axis
++        restart_output_tracking(SCORE_IGNORE);
++        hold_last_word = 1'b1;
++        stream_beats(second, second + SEGMENT_BEATS);
++        wait (m_axis_tvalid === 1'b1 && m_axis_tlast === 1'b1);
++        $display("last word of a segment held at cycle %0d", cycle);
++        wait_cycles(4);
++        pulse_core_reset(16);
++        hold_last_word = 1'b0;
++        wait_cycles(8);
++        if (m_axis_tvalid !== 1'b0 || {m_axis_tlast, m_axis_tuser} !== 2'b00) begin
++            report_error($sformatf("m_axis after a reset that cut a held last word: tvalid %b tlast %b tuser %b",
++                                   m_axis_tvalid, m_axis_tlast, m_axis_tuser));
++        end
++        $display("core reset with a held last word done at cycle %0d", cycle);
+     endtask
+ 
+     // Resets against single accesses
+@@ -1859,6 +1922,681 @@
      endtask
  
      // ------------------------------------------------------------------
@@ -231,12 +343,20 @@ diff -ruN a/tb/heron_cec_tb.sv b/tb/heron_cec_tb.sv
 +                                     input logic [31:0] base, input int start, input int clear_edge);
 +        int          counted_edge;
 +        logic [31:0] expected;
++        string       where;
 +        counted_edge = axil_response_cycle - 2;
 +        expected = start < 0 ? base : counts_at(segment, base, start, clear_edge, counted_edge);
++
++        // Name the edge with if and else, because Icarus rejects a ternary of two strings
++        if (start < 0) begin
++            where = "before the last beat";
++        end
++        else begin
++            where = $sformatf("G + %0d", counted_edge - start);
++        end
 +        if (response !== RESP_OKAY || data !== expected) begin
 +            report_error($sformatf("FULL_SCALE up to edge %0d (%s): response %0d data %h, expected %h", counted_edge,
-+                                   start < 0 ? "before the last beat" : $sformatf("G + %0d", counted_edge - start),
-+                                   response, data, expected));
++                                   where, response, data, expected));
 +        end
 +    endtask
 +
@@ -761,7 +881,7 @@ diff -ruN a/tb/heron_cec_tb.sv b/tb/heron_cec_tb.sv
      // Main
  
      initial begin
-@@ -1888,6 +2574,7 @@
+@@ -1888,6 +2626,7 @@
          else if (test_name == "gaps") run_gaps();
          else if (test_name == "receiver") run_receiver();
          else if (test_name == "exponents") run_exponents();

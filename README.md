@@ -70,18 +70,18 @@ RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pendi
 
 - Closed: everything that release 1.0.2 signs off, and the cause of the rebuilds that parted from the release
   (`runs/rebuild_1_0_2.rst`).
-- Open: release 1.1, the `FULL_SCALE` register as an ECO on the routed database. Its interface, plan and review
-  (design review E-1 to E-10), the model's counts and vectors, and the RTL and bench patches (`eco/full_scale/`)
-  are in. With `make -f eco/full_scale/eco.mk eco-sources` and `make -f tb/bench.mk bench` in `build/eco/src`,
-  all 11 bench tests passed on the patched RTL at `1fc06ef`, `test=full_scale` included. `eco-synth` synthesizes
-  the whole new logic behind the start netlist's QN nets with the start release's settings (385 cells, 35 flops),
-  `eco-hookup-proof` proves the read-path hook-up against the patched register block with Yosys SAT (and fails on
-  a copy without the write-first rule), and `eco-points` lists the connection points in the start database.
-  `eco-netlist` imports the 385 cells into a copy of the start database and moves the 36 response registers' D
-  pins onto them. `eco-place` (`eco/full_scale/place.tcl`), which legalizes the new cells with every start cell
-  locked and then hangs the flops on clock leaves and splices them into the chains, fails in its first run: the
-  detailed placer placed none of the 385 cells (DPL-0036) with the fill taken out, and the cause is not yet found.
-  Route, closure, the ECO's sign-off configuration, CI on it, views and the release are not done.
+- Open: release 1.1, the `FULL_SCALE` register as an ECO on release 1.0.2's routed database
+  (`eco/full_scale/`, `runs/eco_full_scale.rst`). In: the interface, plan and review (design review E-1 to E-10),
+  the model's counts, the RTL and bench patches, the ECO logic's synthesis and hook-up proof, the netlist change,
+  placement with no start cell moved (385 cells and 28 hold buffers on the new scan links, largest move 10.7 um),
+  clock and scan hook-up, the window route that holds every other wire, and `signoff/heron_cec_eco.toml`, whose
+  lock, design, bench and coverage groups pass on the patched RTL and bench. `make views`, `make check-views`, the
+  final checks and `make signoff` now read release 1.1's final database. Not yet done: a clean window route of the
+  final placement, closure, the final database and GDS, the 1.1 views, the ECO's full sign-off, and a clean-checkout
+  `make signoff` of both releases. Until 1.1's views are written, the committed views are still 1.0.2's.
+- Open: a register reset at offset 0 of a sequence-store write rewrites sequence word 0, in release 1.0.2's RTL and
+  1.1's, where the interface keeps the store's contents. `eco/full_scale/tb_word0_check.patch` holds the failing
+  check, and `make -f eco/full_scale/eco.mk eco-known-miss` shows it failing; the RTL is not fixed.
 - CI (`.ci/run`, `make -j 4 ci`) passed at `24ff3a5` on a fresh clone with an empty HOME in 1,347 s (22.5 min),
   alone on the machine, over the requirements' aim of 20 minutes. At `b560570` it took 1,025 s alone; which steps
   grew since was not measured.
@@ -123,16 +123,16 @@ and runs the four-state simulation with its failing copy.
 | `make scan-sim` | shift pseudo-random bits through all 16 scan chains of the placed netlist |
 | `make final` | the flow on to detailed routing, fill, the final database and the GDS |
 | `make eco` | the routed-database ECO from extracted wires: threshold-voltage swaps for slew, setup and hold, applied to the routed database outside openroad's router (`flow/scripts/eco_apply.py`) so that every wire stands, then judged on fresh extraction; upsizing and hold buffers, which cost a detailed route of the whole die, only with `HERON_ECO_ADD_CELLS = 1`; a database with nothing to repair is carried on unchanged |
-| `make views` | GDS, LEF, both netlists, SPEF, an SDC per mode and a Liberty view per corner in `build/views` |
+| `make views` | GDS, LEF, both netlists, SPEF, an SDC per mode and a Liberty view per corner of release 1.1's final database in `build/views` |
 | `make check-views` | the views against the final database and the GDS and database that sign-off reads, with `make check-views-selftest` |
 | `make views-commit` | copy the LEF and Liberty views, with their headers, into `views/` |
-| `make final-checks` | the floorplan, clock-tree, central-network, scan, four-state, views and clock-spine checks on the final database, each with its self-test |
+| `make final-checks` | the floorplan, clock-tree, central-network, scan, four-state, start-release bench, views and clock-spine checks on release 1.1's final database, each with its self-test |
 | `make check-spine` | the trunk, feed and tap nets of the clock on M6 and M7 in the final database, with `make check-spine-selftest` |
-| `make -f eco/full_scale/eco.mk TARGET` | release 1.1's ECO, in progress: `eco-sources` (patched RTL and bench in `build/eco/src`), `eco-synth`, `eco-hookup-proof`, `eco-points`, `eco-netlist`, `eco-place` |
+| `make -f eco/full_scale/eco.mk TARGET` | release 1.1's ECO steps, each keyed on its inputs' content: `eco-sources` (patched RTL and bench in `build/eco/src`), `eco-design`, `eco-resynth`, `eco-synth`, `eco-hookup-proof`, `eco-points`, `eco-netlist`, `eco-place`, `eco-route`, `eco-close`, `eco-final`, `eco-known-miss` |
 | `make -C flow summary-image` | the README's picture, from the ECO stage's final database |
 | `flow/scripts/repeat_place_matrix.sh` | the first placement step under eleven start conditions, each in an empty folder (`flow/scripts/repeat_place.sh` runs one) |
 | `make -C flow stage-hashes` | the sha1 of each stage database, to compare two builds; each stage also writes its host to `build/flow/host.log` |
-| `make signoff` | every result from a clean checkout, the views, the final checks and the sign-off command |
+| `make signoff` | every result from a clean checkout: release 1.0.2's database and its sign-off, release 1.1's ECO, its views, the final checks on it and its sign-off |
 
 Make `build/` a link to a cache folder before long runs. Each flow stage is keyed on the content of its inputs.
 

@@ -87,8 +87,13 @@ class Copier:
         if dst_net.getWire() is not None:
             odb.dbWire.destroy(dst_net.getWire())
         dst_wire = odb.dbWire.create(dst_net)
+        # The decoder's getRect takes output references, which the Python binding cannot pass, so each patch
+        # rectangle is read from the raw wire: a RECT opcode (14) and three operands hold its four offsets
+        src_wire = src_net.getWire()
+        rects = [tuple(src_wire.getData(index + offset) for offset in range(4)) for index in range(src_wire.length())
+                 if (src_wire.getOpcode(index) & 0x1F) == 14]
         decoder = odb.dbWireDecoder()
-        decoder.begin(src_net.getWire())
+        decoder.begin(src_wire)
         encoder = odb.dbWireEncoder()
         encoder.begin(dst_wire)
         D = odb.dbWireDecoder
@@ -128,8 +133,9 @@ class Copier:
             elif op == D.VIA:
                 encoder.addVia(self.via(decoder.getVia()))
             elif op == D.RECT:
-                x0, y0, x1, y1 = decoder.getRect()
-                encoder.addRect(x0, y0, x1, y1)
+                if not rects:
+                    fail(f"net {src_net.getName()} has more patch rectangles than its raw wire")
+                encoder.addRect(*rects.pop(0))
             elif op == D.ITERM:
                 src_iterm = decoder.getITerm()
                 dst_inst = self.dst_block.findInst(src_iterm.getInst().getName())
@@ -142,6 +148,8 @@ class Copier:
             else:
                 fail(f"op {op} in net {src_net.getName()} is not handled")
         encoder.end()
+        if rects:
+            fail(f"net {src_net.getName()} has {len(rects)} patch rectangles that the decoder did not reach")
         if shapes(dst_wire) != shapes(src_net.getWire()):
             fail(f"the copy of net {src_net.getName()} differs from its source")
 

@@ -2,6 +2,9 @@
 
 SHELL := /bin/bash
 
+# A flow setting's first word, read before any key that names it
+eco_config_value = $(shell awk '$$1 == "export" && $$2 == "$(1)" { print $$4 }' flow/config.mk)
+
 ECO_DIR     := eco/full_scale
 ECO_SRC     := build/eco/src
 ECO_STAMPS  := build/eco/stamps
@@ -164,7 +167,7 @@ ECO_LEFS = $(shell for name in TECH_LEF SC_LEF ADDITIONAL_LEFS; do \
 	$(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=/tmp print-$$name \
 	| sed -n "s/^$$name: //p"; done)
 
-ECO_ROUTE_KEY := $(call eco_hash,<(echo $(ECO_PLACE_KEY) 4 10 $(call config_value,HERON_ECO_ROUTE_ITERATIONS)) $(addprefix $(ECO_DIR)/,route_window.py route.tcl \
+ECO_ROUTE_KEY := $(call eco_hash,<(echo $(ECO_PLACE_KEY) 4 10 $(call eco_config_value,HERON_ECO_ROUTE_ITERATIONS)) $(addprefix $(ECO_DIR)/,route_window.py route.tcl \
 	route_rounds.sh route_copy.py) <(grep "^export HERON_SPINE_DRIVERS" flow/config.mk))
 
 ECO_SPINE_DRIVERS = $(shell sed -n 's/^export HERON_SPINE_DRIVERS *= *//p' flow/config.mk)
@@ -177,7 +180,7 @@ $(ECO_STEPS)/route-$(ECO_ROUTE_KEY): $(ECO_STEPS)/place-$(ECO_PLACE_KEY)
 	@rm -f $(ECO_STEPS)/route-* && rm -rf $(ECO_ROUTE) && mkdir -p $(ECO_ROUTE)
 	HERON_ECO_LEFS="$(ECO_LEFS)" HERON_ECO_SPINE_DRIVERS="$(ECO_SPINE_DRIVERS)" \
 		$(ECO_DIR)/route_rounds.sh $(ECO_START_ODB) $(ECO_PLACED_ODB) $(ECO_ROUTE) \
-		$(or $(NUM_CORES),8) 4 10 $(call config_value,HERON_ECO_ROUTE_ITERATIONS)
+		$(or $(NUM_CORES),8) 4 10 $(call eco_config_value,HERON_ECO_ROUTE_ITERATIONS)
 	@touch $@
 
 # The whole patched RTL synthesized with the start release's synthesis settings, for sign-off's equiv
@@ -194,13 +197,12 @@ eco-resynth: $(ECO_SOURCES_STAMP)
 # wires and repairs it by threshold-voltage swaps, which keep every wire; eco_apply.py makes the swapped database
 # outside the router's reach, and eco.tcl judges it again
 ECO_CLOSE := build/eco/close
-config_value = $(shell awk '$$1 == "export" && $$2 == "$(1)" { print $$4 }' flow/config.mk)
 ECO_CLOSE_ENV = HERON_SDC=$(abspath flow/constraints/heron_cec_func.sdc) HERON_ECO_SPEF=$(ECO_CLOSE)/eco.spef \
 	HERON_ECO_DRC=$(ECO_CLOSE)/eco_drc.rpt HERON_ECO_SWAPS=$(ECO_CLOSE)/swaps.txt \
-	HERON_ECO_SLEW_LIMIT=$(call config_value,HERON_ECO_SLEW_LIMIT) \
-	HERON_ECO_HOLD_MARGIN=$(call config_value,HERON_ECO_HOLD_MARGIN) \
-	HERON_ECO_SETUP_MARGIN=$(call config_value,HERON_ECO_SETUP_MARGIN) \
-	HERON_ECO_ADD_CELLS=0 HERON_ECO_ROUTE_ITERATIONS=$(call config_value,HERON_ECO_ROUTE_ITERATIONS)
+	HERON_ECO_SLEW_LIMIT=$(call eco_config_value,HERON_ECO_SLEW_LIMIT) \
+	HERON_ECO_HOLD_MARGIN=$(call eco_config_value,HERON_ECO_HOLD_MARGIN) \
+	HERON_ECO_SETUP_MARGIN=$(call eco_config_value,HERON_ECO_SETUP_MARGIN) \
+	HERON_ECO_ADD_CELLS=0 HERON_ECO_ROUTE_ITERATIONS=$(call eco_config_value,HERON_ECO_ROUTE_ITERATIONS)
 ECO_CLOSED_ODB := $(ECO_CLOSE)/5_route.odb
 
 ECO_CLOSE_KEY := $(call eco_hash,<(echo $(ECO_ROUTE_KEY)) flow/scripts/eco.tcl flow/scripts/eco_apply.py \

@@ -96,13 +96,13 @@ VIEW_CORNERS := SS TT FF
 FINAL_ODB := $(FULL_SCALE_ODB)
 
 # The views are written again only when the database or their own scripts and constraints change
-VIEWS_KEY := $(call hash,<(echo $(ECO_CLOSE_KEY)) flow/scripts/write_views.tcl flow/scripts/stamp_views.py \
+VIEWS_KEY := $(call hash,<(echo $(ECO_FINAL_KEY)) flow/scripts/write_views.tcl flow/scripts/stamp_views.py \
 	flow/constraints/heron_cec_func.sdc flow/constraints/heron_cec_shift.sdc)
 
 .PHONY: views
 views: $(VIEWS)/views-$(VIEWS_KEY)
 
-$(VIEWS)/views-$(VIEWS_KEY): $(ECO_STEPS)/final-$(ECO_CLOSE_KEY)
+$(VIEWS)/views-$(VIEWS_KEY): $(ECO_STEPS)/final-$(ECO_FINAL_KEY)
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
 	cp $(FULL_SCALE_RESULTS)/6_final.gds $(VIEWS)/heron_cec.gds
 	@for view in netlist lef spef; do \

@@ -62,3 +62,73 @@ Trials before the route that stands:
   the second run to the flow's 64 iterations (the router stops once none is left).
 - Shift-mode hold at FF, read on placement parasitics after the first placement, was -11.6 ps on a spliced link.
   ``place.tcl`` now buffers the new links before the route (below), and the route was run again from the start.
+
+Placement before the route, with the hold buffers (``eco-place``, 8 threads)::
+
+    eco place: new cells legalized, largest move 10.7 um from the seed
+    eco hold: 28 buffers on 70 new scan links
+    eco place: no start cell moved
+    eco place: 180269 fill and decap cells put back, 511 gave way to new cells
+    eco place: 443 new fill and decap cells in the spans left free
+
+Every link read at least 15.1 ps of shift-mode hold at FF on placement parasitics after the buffers.
+
+The route (``eco-route``, 8 threads) took three rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed (new)
+     - Iterations
+     - Markers left
+     - Wall time
+     - Peak memory
+   * - 1
+     - 667 (413)
+     - 10
+     - 60, naming 72 nets
+     - 17 min 46 s
+     - 10.0 GB
+   * - 2
+     - 702 (413)
+     - 10
+     - 6
+     - 15 min 57 s
+     - 10.7 GB
+   * - 3
+     - 704 (413)
+     - 9 of 64
+     - 0
+     - 15 min 58 s
+     - 11.4 GB
+
+The three rounds took 49.7 minutes and at most 11.4 GB, against 1.4 to 1.9 hours and 40 to 41 GB for a detailed
+route of the whole die (``rebuild_1_0_2.rst``). Pin access, about 3 minutes, and the first iteration are most of
+each round. Of the start's nets, 291 were routed again: the 254 whose pins changed and 37 that markers named; the
+supplies stayed held. ``route_copy.py`` then copied 704 nets and 29,499 shapes, each equal to its source. The
+clock spine is unchanged: ``check_spine.py`` on the routed database reads 45 nets, 97.9% of 4,222 um on M6 and M7,
+10.3 um below away from a pin, longest 1.2 um, 45 of 45 with the rule, the release's figures.
+
+The route folder was later emptied by a rerun that a wrong step key started (``eco.mk`` read a flow setting before
+defining its reader); the figures above come from the run's own log, and the closed database was kept.
+
+Closure
+-------
+
+``eco-close`` runs the flow's ECO stage (``flow/scripts/eco.tcl``) on the routed database, on freshly extracted
+wires, with threshold-voltage swaps only::
+
+    eco: before repair, slow corner, worst setup slack 4.37 ps, worst hold slack 10.80 ps
+    eco: before repair, fast corner, worst setup slack 213.91 ps, worst hold slack -4.05 ps
+    eco: 4 cells on hold misses swapped to RVT
+    eco: 0 drivers upsized, 0 cells added, 0 cells resized or moved, 6 swapped to another threshold voltage
+    eco apply: 0 nets renamed, 6 cells swapped, 0 signal nets without wires
+    eco: after repair, slow corner, worst setup slack 6.39 ps, worst hold slack 26.47 ps
+    eco: after repair, fast corner, worst setup slack 213.91 ps, worst hold slack 4.60 ps
+    eco: clean, no DRC marker and no negative slack at either corner
+
+The six swaps are three new flops and one new gate (to RVT, for hold) and two start buffers, ``_130011_`` and
+``_134664_`` (to SLVT, for setup). The swaps keep footprints and wires. The flow's stage reads mode ``func`` only;
+the shift mode is judged by sign-off. Setup at SS fell from the release's +14.1 ps (sign-off) to +6.39 ps (the stage's own
+extraction).

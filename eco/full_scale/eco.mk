@@ -244,11 +244,16 @@ ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abs
 
 .PHONY: eco-final
 
-eco-final: $(ECO_STEPS)/final-$(ECO_CLOSE_KEY)
+ECO_FINAL_KEY := $(call eco_hash,<(echo $(ECO_CLOSE_KEY)) $(ECO_DIR)/escape_names.py)
 
-$(ECO_STEPS)/final-$(ECO_CLOSE_KEY): $(ECO_STEPS)/close-$(ECO_CLOSE_KEY)
+eco-final: $(ECO_STEPS)/final-$(ECO_FINAL_KEY)
+
+$(ECO_STEPS)/final-$(ECO_FINAL_KEY): $(ECO_STEPS)/close-$(ECO_CLOSE_KEY)
 	@rm -f $(ECO_STEPS)/final-* && rm -rf $(FULL_SCALE_FLOW) && mkdir -p $(FULL_SCALE_RESULTS)
-	cp $(ECO_CLOSED_ODB) $(FULL_SCALE_RESULTS)/5_route.odb
+	openroad -no_init -threads 1 -python -exit $(ECO_DIR)/escape_names.py --in $(ECO_CLOSED_ODB) \
+		--out $(FULL_SCALE_RESULTS)/5_route.odb > $(FULL_SCALE_FLOW)/escape_names.log 2>&1 \
+		|| { tail -5 $(FULL_SCALE_FLOW)/escape_names.log; exit 1; }
+	@grep "^escape names:" $(FULL_SCALE_FLOW)/escape_names.log
 	cp $(dir $(ECO_START_ODB))/../base/5_route.sdc $(FULL_SCALE_RESULTS)/5_route.sdc
 	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(FULL_SCALE_FLOW)/final.log 2>&1 \
 		|| { tail -20 $(FULL_SCALE_FLOW)/final.log; exit 1; }

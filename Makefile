@@ -235,9 +235,9 @@ check-final-start-bench: views
 	$(MAKE) --no-print-directory -f eco/full_scale/start_bench.mk start-bench START_BENCH_NETLIST=$(VIEWS)/heron_cec.v \
 		START_BENCH_OUT=build/start_bench START_BENCH_EXPECT=eco/full_scale/start_bench_expected.txt
 
-# The four-state run on release 1.1's RTL
+# The four-state run on release 1.1's RTL, with its bench reading the new ID
 check-final-four-state: eco-sources
-	$(MAKE) four-state 'BENCH_RTL=$(ECO_RTL)' FOUR_STATE_BUILD=build/four_state_1_1
+	$(MAKE) four-state 'BENCH_RTL=$(ECO_RTL)' FOUR_STATE_TB=$(ECO_SRC)/tb/heron_four_state_tb.sv FOUR_STATE_BUILD=build/four_state_1_1
 
 # The trunk, feed and tap nets on the clock layers, in the final database
 SPINE_ODB ?= $(FINAL_ODB)

@@ -14,6 +14,20 @@ NUM_CORES=8`` in a clean checkout of ``627cafa`` then ran the project's checks a
 same database, which ended in SIGNOFF PASS. Release 1.0.1's figures are in ``release_1_0_1.rst`` and 1.0's in
 ``closing_pass.rst``.
 
+Release 1.1
+-----------
+
+Release 1.1 is an ECO on release 1.0.2's layout (see the release notes). For the chip it changes only this:
+
+- Ports, pins, outline, power grid and the LEF's geometry are unchanged.
+- The timing views (Liberty, SPEF, netlists, SDC) are written again from the ECO's database, so take the new
+  views and rebalance the clocks to their insertion arcs.
+- ``FULL_SCALE`` (0x034) is a new read-only register, and ``ID`` reads 0x4845_0002. Firmware that probed 0x034
+  for DECERR will now read OKAY.
+- Scan chains 3 to 6 are longer (1,070, 1,057, 1,062 and 1,058 flops); the other chains are unchanged.
+
+Until release 1.1 is signed off, the figures below are release 1.0.2's.
+
 Views
 -----
 

@@ -1,6 +1,33 @@
 Heron-CEC release notes
 =======================
 
+Release 1.1 (in progress)
+-------------------------
+
+Release 1.1 adds the read-only register ``FULL_SCALE`` at 0x034 and reads ``ID`` as 0x4845_0002 (Full-scale
+counts in the interface). It is a functional ECO on release 1.0.2's signed-off routed database, built by
+``eco/full_scale/eco.mk``: the RTL and bench changes are patches applied to a copy, the new logic is synthesized
+alone with the release's settings and imported at the response registers' D pins, placed with no start cell moved,
+routed in a window with every other wire held, and repaired by threshold-voltage swaps. The run is recorded in
+``eco_full_scale.rst`` in the run records. It is not released: its sign-off and a clean-checkout ``make signoff``
+of both releases are still to run.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No port, pin, outline or power-grid change; the LEF differs from 1.0.2's only in its header.
+- The timing views are written again from the ECO's database.
+- The register map gains ``FULL_SCALE`` (read-only, core domain) and ``ID`` reads 0x4845_0002. A write to 0x034 is
+  answered OKAY and ignored, where 1.0.2 answered DECERR.
+- Scan chains 3 to 6 are 17, 4, 9 and 5 flops longer (1,070, 1,057, 1,062 and 1,058 flops).
+
+Known problem
+~~~~~~~~~~~~~
+
+A register reset (``s_axil_aresetn``) at offset 0 of a sequence-store write rewrites sequence word 0, in 1.0.2 and
+in 1.1, where the interface keeps the store's contents. The check is in ``eco/full_scale/tb_word0_check.patch``
+and fails; the RTL is not fixed.
+
 After release 1.0.2
 -------------------
 

@@ -242,6 +242,12 @@ ECO_ORFS = $(MAKE) -j 1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abs
 	'DONT_USE_CELLS=*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*' 'HERON_RTL=$(ECO_RTL)' \
 	HERON_FLOORPLAN=$(abspath $(FULL_SCALE_FLOW)/floorplan) 'CORNERS=slow fast' FLOW_VARIANT=full_scale
 
+FULL_SCALE_ODB := $(FULL_SCALE_RESULTS)/6_final.odb
+
+# Chain lengths after the splices, from the placement log, for the scan shift simulation
+ECO_SCAN_LENGTHS = $(shell awk '/^eco scan: chain [0-9]+ holds/ { n[$$4] = $$6 } /^eco scan: chain [0-9]+ gains/ { n[$$4] += $$6 } \
+	END { for (c in n) printf "+chain%d=%d ", c, n[c] }' $(dir $(ECO_PLACED_ODB))/place.log)
+
 .PHONY: eco-final
 
 ECO_FINAL_KEY := $(call eco_hash,<(echo $(ECO_CLOSE_KEY)) $(ECO_DIR)/escape_names.py)

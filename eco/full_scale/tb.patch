@@ -43,6 +43,18 @@ diff -ruN a/tb/bench.mk b/tb/bench.mk
  	echo "$$passed passed, $$failed failed"; \
  	[ $$failed -eq 0 ]
  
+diff -ruN a/tb/heron_four_state_tb.sv b/tb/heron_four_state_tb.sv
+--- a/tb/heron_four_state_tb.sv
++++ b/tb/heron_four_state_tb.sv
+@@ -13,7 +13,7 @@
+     localparam logic [12:0] ADDRESS_USER0    = 13'h040;
+     localparam logic [12:0] ADDRESS_SEQUENCE = 13'h1000;
+ 
+-    localparam logic [31:0] ID_VALUE      = 32'h4845_0001;
++    localparam logic [31:0] ID_VALUE      = 32'h4845_0002;
+     localparam logic [31:0] USER0_VALUE   = 32'h8F00_0302;
+     localparam logic [1:0]  RESPONSE_OKAY = 2'd0;
+ 
 diff -ruN a/tb/heron_cec_tb.sv b/tb/heron_cec_tb.sv
 --- a/tb/heron_cec_tb.sv
 +++ b/tb/heron_cec_tb.sv

@@ -154,7 +154,7 @@ views-commit:
 VIEWS_CHECK := $(VIEWS)/check
 VIEWS_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/timing_$(corner).json)
 VIEWS_SIGNOFF_REPORT ?=
-VIEWS_CHECK_ARGS = --views $(1) --timing $(VIEWS_CHECK) --config $(CONFIG) \
+VIEWS_CHECK_ARGS = --views $(1) --timing $(VIEWS_CHECK) --config $(ECO_CONFIG) \
 	$(if $(VIEWS_SIGNOFF_REPORT),--signoff-report $(VIEWS_SIGNOFF_REPORT))
 VIEWS_SELFTEST := build/views_selftest
 VIEWS_SELFTEST_CASES := move_pin:lef.pin.shape drop_pin:lef.pins scale_arc:liberty.SS.setup slow_fast:liberty.FF.setup \

@@ -7,8 +7,8 @@ patience = 4
 
 [files]
 synth = "build/eco/resynth/results/asap7/heron_cec/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/heron_cec/eco_full_scale/6_final.odb"
-gds = "build/flow/results/asap7/heron_cec/eco_full_scale/6_final.gds"
+odb = "build/eco/flow/results/asap7/heron_cec/full_scale/6_final.odb"
+gds = "build/eco/flow/results/asap7/heron_cec/full_scale/6_final.gds"
 
 [[macro]]
 name = "fakeram7_256x256"

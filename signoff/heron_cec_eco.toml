@@ -39,8 +39,8 @@ reason = "every register is a 32-bit word, so the two byte-offset bits of each a
 [frozen]
 start = "build/flow/results/asap7/heron_cec/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_u_full_scale*", "FILLER*", "eco_fill_*"]
-reason = "the 35 new flops join core clock leaves (clock_tree); fill and decap cells under the new cells were removed and the rows' remaining gaps filled again (placement)"
+except = ["eco_u_full_scale*"]
+reason = "the 35 new flops join core clock leaves (clock_tree)"
 
 # Twice the plan's count of about 450 cells; no start cell moves
 [[goal]]

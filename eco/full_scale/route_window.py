@@ -57,6 +57,41 @@ def inside(box, window):
         and box.yMax() <= window.yMax()
 
 
+def patch_rects(wire):
+    """The wire's patch rectangles as (layer, box), which the path walker leaves out.
+
+    A patch is a RECT op after a path's point, its four offsets relative to that point. The decoder's getRect
+    takes output references, which the Python binding cannot pass, so the offsets come from the raw wire: a RECT
+    opcode (14) and its three operands, in decoder order.
+    """
+    offsets = [tuple(wire.getData(index + step) for step in range(4)) for index in range(wire.length())
+               if (wire.getOpcode(index) & 0x1F) == 14]
+    rects = []
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    x = y = 0
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
+            layer = decoder.getLayer()
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            x, y = decoder.getPoint()[:2]
+        elif op in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if op == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            layer = via.getBottomLayer() if layer == via.getTopLayer() else via.getTopLayer()
+        elif op == odb.dbWireDecoder.RECT:
+            if not offsets:
+                fail("a wire has more patch rectangles than its raw data")
+            x0, y0, x1, y1 = offsets.pop(0)
+            rects.append((layer, odb.Rect(x + x0, y + y0, x + x1, y + y1)))
+    if offsets:
+        fail("a wire has patch rectangles that the decoder did not reach")
+    return rects
+
+
 def on_spine(net, drivers):
     """Whether a trunk, feed or tap buffer of the clock spine drives the net"""
     for iterm in net.getITerms():
@@ -155,6 +190,7 @@ def main():
     changed_names = {net.getName() for net in changed}
     held = 0
     held_shapes = 0
+    held_patches = 0
     for net in block.getNets():
         if is_supply(net) or net.getName() in changed_names:
             continue
@@ -184,11 +220,20 @@ def main():
                         odb.dbSBox.create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(),
                                           "STRIPE", direction)
                     held_shapes += 1
+            for layer, box in patch_rects(wire):
+                if not overlaps(box, keep):
+                    continue
+                if swire is None:
+                    swire = odb.dbSWire.create(net, "ROUTED")
+                direction = odb.dbSBox.HORIZONTAL if box.dx() >= box.dy() else odb.dbSBox.VERTICAL
+                odb.dbSBox.create(swire, layer, box.xMin(), box.yMin(), box.xMax(), box.yMax(), "STRIPE", direction)
+                held_patches += 1
             odb.dbWire.destroy(wire)
         net.clearGuides()
         net.setSpecial()
         held += 1
-    print(f"route window: {held} nets held as special nets, {held_shapes} of their shapes kept")
+    print(f"route window: {held} nets held as special nets, {held_shapes} of their shapes and {held_patches} patch "
+          f"rectangles kept")
 
     for net in changed:
         if net.getWire() is not None:

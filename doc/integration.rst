@@ -26,7 +26,8 @@ Release 1.1 is an ECO on release 1.0.2's layout (see the release notes). For the
   for DECERR will now read OKAY.
 - Scan chains 3 to 6 are longer (1,070, 1,057, 1,062 and 1,058 flops); the other chains are unchanged.
 
-Until release 1.1 is signed off, the figures below are release 1.0.2's.
+Release 1.1 is not signed off yet (see the release notes), so the committed views and the figures below are
+release 1.0.2's.
 
 Views
 -----

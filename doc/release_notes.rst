@@ -9,13 +9,16 @@ counts in the interface). It is a functional ECO on release 1.0.2's signed-off r
 ``eco/full_scale/eco.mk``: the RTL and bench changes are patches applied to a copy, the new logic is synthesized
 alone with the release's settings and imported at the response registers' D pins, placed with no start cell moved,
 routed in a window with every other wire held, and repaired by threshold-voltage swaps. The run is recorded in
-``eco_full_scale.rst`` in the run records. It is not released: its sign-off and a clean-checkout ``make signoff``
-of both releases are still to run.
+``eco_full_scale.rst`` in the run records. It is not released. Its first whole build, at ``37b404e`` to
+``d7c2276``, passed the project's checks, but its sign-off failed on 27 LVS shorts (held nets' patch rectangles
+left out of the routing window, fixed in the script but not routed again), on ``equiv`` for the 36 rewired
+response registers (cause not found), and on two unused exception patterns of ``frozen``. The committed views
+remain release 1.0.2's.
 
 What changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- No port, pin, outline or power-grid change; the LEF differs from 1.0.2's only in its header.
+- No port, pin, outline or power-grid change; the first build's LEF differed from 1.0.2's only in its header.
 - The timing views are written again from the ECO's database.
 - The register map gains ``FULL_SCALE`` (read-only, core domain) and ``ID`` reads 0x4845_0002. A write to 0x034 is
   answered OKAY and ignored, where 1.0.2 answered DECERR.

@@ -132,3 +132,67 @@ The six swaps are three new flops and one new gate (to RVT, for hold) and two st
 ``_134664_`` (to SLVT, for setup). The swaps keep footprints and wires. The flow's stage reads mode ``func`` only;
 the shift mode is judged by sign-off. Setup at SS fell from the release's +14.1 ps (sign-off) to +6.39 ps (the stage's own
 extraction).
+
+Final database, views and the project's checks
+-----------------------------------------------
+
+``eco-final`` escapes the brackets in the ECO's names (34 instances and 36 nets had bare brackets, which the
+timer reads as bus bits, so the closure's SPEF left 204 pins and nets unannotated) and runs the flow's fill, final
+report and GDS steps in a flow variant of its own. The final database's sha1 begins ``e49df2cd08f93da926e2``.
+``make views`` wrote the 1.1 views from it; the LEF differs from 1.0.2's in its header line alone. The project's
+checks on it, each run on its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``check-final-floorplan``
+     - PASS: utilization 46.5% (46.4% in 1.0.2), SLVT 10.9% (10.7%), 16 chains ending at their ports, chains 3 to
+       6 at 1,070, 1,057, 1,062 and 1,058 flops, 16,187 of 16,187 scan flops on a chain
+   * - ``check-spine``
+     - PASS, the release's figures
+   * - ``check-final-clock-tree``
+     - PASS: SS insertion 318.5 ps and skew 53.2 ps, FF 218.7 and 38.7 ps
+   * - ``check-final-central-network``
+     - PASS: 0 overflow, +69.8 ps
+   * - ``check-final-scan``
+     - SCAN PASS through all 16 chains with the new lengths
+   * - ``check-final-four-state``
+     - FOUR-STATE PASS on 1.1's RTL, once its bench read the new ID (it failed on that read alone before)
+   * - ``check-views``
+     - PASS: the views against the final database and the files that the ECO's sign-off reads
+   * - ``check-final-start-bench``
+     - START BENCH PASS: release 1.0.2's bench on the 1.1 netlist, every test run to its end, 10 of 10 with only
+       the expected differences (``ID`` in each test, the read and write of 0x034 in ``registers``), 29.7 s of
+       simulation
+
+Sign-off
+--------
+
+``signoff run signoff/heron_cec_eco.toml -j 8 --record`` at ``d7c2276`` (after a first run at ``37b404e`` that
+failed every layout group, because the configuration named a folder that ``eco-final`` never wrote):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - lock, design, bench, coverage, mutants, rebuilt, size, structure, placement, grid, crossings, parasitics,
+       electrical, slack, corners, macros, exceptions, clocks, constrained, sdc, gatesim, power, ir
+     - PASS
+   * - ``frozen``
+     - FAIL: two exception patterns (``FILLER*``, ``eco_fill_*``) matched no change, since the check does not
+       count fill; removed at ``8b45c62``. The other six items passed, the 35 new clock sinks under the exception.
+   * - ``equiv``
+     - FAIL: the next states of the 36 rewired response registers (``u_regs.s_axil_rdata``, ``rresp``,
+       ``bresp``) differ from the patched resynthesis'. Every other register and output is proved. The
+       hook-up was proved against the patched RTL with the engine's idle state taken as ``engine[0]`` set;
+       whether the netlist's encoding or a state that cannot be reached explains the difference was not found.
+       ``gatesim`` passed every bench run on the final netlist, and release 1.0.2's bench on it showed only the
+       expected differences.
+   * - ``lvs``
+     - FAIL: 27 shorts, such as ``_011691_`` to ``_046026_`` to ``eco_net__049_``. The window kept the held
+       nets' wires through odb's path walker, which leaves out patch rectangles, so 89,641 of them were missing
+       from the window, where the router could route over them. The shorts were not traced one by one to a patch.
+       ``route_window.py`` adds the patches at ``8b45c62``; the route has not been run again to the end.

@@ -314,3 +314,14 @@ has a record in this folder.
      - 0 router markers, 0 beyond a stock block's
      - 29,459 (46.4%)
      - ``rebuild_1_0_2.rst``
+   * - Release 1.1 ECO, first whole build: ``eco.mk`` steps and ``signoff run signoff/heron_cec_eco.toml``
+     - ``37b404e`` to ``d7c2276``
+     - placement, window route (3 rounds), closure, final database, views; sign-off FAIL on ``lvs`` (27 shorts),
+       ``equiv`` (36 registers) and ``frozen`` (two exception patterns)
+     - +6.39 (the stage's extraction)
+     - 0
+     - +4.60 (FF, the stage's extraction)
+     - 0 in the window
+     - 0 router markers; 27 LVS shorts
+     - 46.5% utilization
+     - ``eco_full_scale.rst``

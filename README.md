@@ -66,19 +66,22 @@ started from another folder and another way, gave the same databases and views a
 
 ## Status
 
-RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pending` is empty.
+RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pending` holds release 1.1's open sign-off items; release 1.0.2 has none.
 
 - Closed: everything that release 1.0.2 signs off, and the cause of the rebuilds that parted from the release
   (`runs/rebuild_1_0_2.rst`).
 - Open: release 1.1, the `FULL_SCALE` register as an ECO on release 1.0.2's routed database
-  (`eco/full_scale/`, `runs/eco_full_scale.rst`). In: the interface, plan and review (design review E-1 to E-10),
-  the model's counts, the RTL and bench patches, the ECO logic's synthesis and hook-up proof, the netlist change,
-  placement with no start cell moved (385 cells and 28 hold buffers on the new scan links, largest move 10.7 um),
-  clock and scan hook-up, the window route that holds every other wire, and `signoff/heron_cec_eco.toml`, whose
-  lock, design, bench and coverage groups pass on the patched RTL and bench. `make views`, `make check-views`, the
-  final checks and `make signoff` now read release 1.1's final database. Not yet done: a clean window route of the
-  final placement, closure, the final database and GDS, the 1.1 views, the ECO's full sign-off, and a clean-checkout
-  `make signoff` of both releases. Until 1.1's views are written, the committed views are still 1.0.2's.
+  (`eco/full_scale/`, `runs/eco_full_scale.rst`). Its first whole build ran at `37b404e` to `d7c2276`: 385 new
+  cells and 28 hold buffers placed with no start cell moved, a window route of 704 nets in three rounds (49.7 min,
+  11.4 GB at 8 threads, against 1.4 to 1.9 h and 40 GB for a whole-die route), closure by six threshold-voltage
+  swaps, and the final database and views. The project's checks on it passed (floorplan, spine, clock tree,
+  central network, scan shift, four-state, release 1.0.2's bench with only the ID and 0x034 differences, views).
+  Its sign-off, `signoff run signoff/heron_cec_eco.toml`, did not pass: LVS found 27 shorts, because the window
+  left out the held nets' patch rectangles (fixed in `route_window.py` at `8b45c62`, not yet routed again);
+  `equiv` found the 36 rewired response registers' next states different from the patched resynthesis (cause not
+  found; `gatesim` passed every bench run on the final netlist); and `frozen` failed on two exception patterns
+  that matched nothing (removed). The rows stand in `signoff/pending`. The committed views stay 1.0.2's until
+  1.1 passes.
 - Open: a register reset at offset 0 of a sequence-store write rewrites sequence word 0, in release 1.0.2's RTL and
   1.1's, where the interface keeps the store's contents. `eco/full_scale/tb_word0_check.patch` holds the failing
   check, and `make -f eco/full_scale/eco.mk eco-known-miss` shows it failing; the RTL is not fixed.

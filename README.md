@@ -85,11 +85,19 @@ RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pendi
 - Open: a register reset at offset 0 of a sequence-store write rewrites sequence word 0, in release 1.0.2's RTL and
   1.1's, where the interface keeps the store's contents. `eco/full_scale/tb_word0_check.patch` holds the failing
   check, and `make -f eco/full_scale/eco.mk eco-known-miss` shows it failing; the RTL is not fixed.
-- CI (`.ci/run`, `make -j 4 ci`) passed at `24ff3a5` on a fresh clone with an empty HOME in 1,347 s (22.5 min),
-  alone on the machine, over the requirements' aim of 20 minutes. At `b560570` it took 1,025 s alone; which steps
-  grew since was not measured.
+- CI (`.ci/run`, `make -j 4 ci`), which now also runs release 1.1's lock, design and bench groups on the patched
+  RTL, passed at `8405f78` on a fresh clone with an empty HOME in 1,378 s (23.0 min), over the requirements' aim
+  of 20 minutes. It shared the machine with the ECO's final steps, so its time alone was not measured; at
+  `24ff3a5` it took 1,347 s alone.
 
 ## Known weaknesses
+
+- Mutant draws other than sign-off's own (seeds 2 and 3 on release 1.1's design) left survivors. The bench now
+  catches the framing counters never cleared and the tap buffer's last-bit write; the others of draw 2 do not show
+  at the ports (`runs/eco_full_scale.rst`). Draw 3's survivors are not answered yet, among them the new logic's
+  `value == 7'h3f` stuck at 0 (a +63 mantissa never counted) and a write-response range in `u_regs`.
+- The ECO's closure chose its swaps on an extraction that missed the wires of the new flops' pins and nets (bare
+  brackets in their names, escaped only from `eco-final` on).
 
 - Four drawn mutants survive, within the bars: two clock gates forced open (power only), the 32-bit symbol timer's
   saturation (seen only after 2^32 cycles) and a sequence-store capture that no input can observe.
@@ -97,8 +105,10 @@ RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pendi
 - The four-state run covers one segment and one user, on RTL only.
 - The SRAMs have typical timing and power views only and no layout, so paths and power through them are estimates,
   and routing, DRC and LVS read them as black boxes.
-- The ECO stage repairs only by threshold-voltage swaps. Added cells need a detailed route of the whole die (about
-  1.5 hours and 40 GB here), which the stage has not finished (`runs/eco_incremental.rst`).
+- The flow's ECO stage repairs only by threshold-voltage swaps; its added-cell path needs a detailed route of the
+  whole die, which it has not finished (`runs/eco_incremental.rst`). Release 1.1's window route
+  (`eco/full_scale/route_window.py`) routes added cells with every other wire held, but its first build left 27
+  shorts, and the fix is not yet proved by a clean LVS.
 - Hold at FF is +6.4 ps, on grid SRAM 3's write data.
 - The detailed router takes the spine's guides as a cost, not a bound. A build could leave a spine net on M4 or M5,
   and `make check-spine` would then fail it.

@@ -178,9 +178,11 @@ failed every layout group, because the configuration named a folder that ``eco-f
 
    * - Group
      - Result
-   * - lock, design, bench, coverage, mutants, rebuilt, size, structure, placement, grid, crossings, parasitics,
-       electrical, slack, corners, macros, exceptions, clocks, constrained, sdc, gatesim, power, ir
-     - PASS
+   * - lock, design, bench, coverage, mutants, rtl, rebuilt, size, structure, placement, grid, crossings,
+       parasitics, electrical, slack, corners, macros, exceptions, clocks, constrained, sdc, gatesim, power, ir,
+       goals
+     - PASS: setup +15.5 ps and hold +5.6 ps over both modes and corners, 105.63 mW on the workload at TT,
+       ``cells_added`` and ``cells_moved`` within their goals (at most 900 and 0)
    * - ``frozen``
      - FAIL: two exception patterns (``FILLER*``, ``eco_fill_*``) matched no change, since the check does not
        count fill; removed at ``8b45c62``. The other six items passed, the 35 new clock sinks under the exception.
@@ -196,3 +198,27 @@ failed every layout group, because the configuration named a folder that ``eco-f
        nets' wires through odb's path walker, which leaves out patch rectangles, so 89,641 of them were missing
        from the window, where the router could route over them. The shorts were not traced one by one to a patch.
        ``route_window.py`` adds the patches at ``8b45c62``; the route has not been run again to the end.
+   * - ``routing``
+     - FAIL: 87 M2 shorts and 41 shorts on the traced nets, with corner-spacing, end-of-line and spacing errors on
+       M2 to M4, all in the ECO's area. Many are a held start net's M2 wire over a new cell (``_000007_`` and
+       ``eco_u_full_scale.bin_count[15]``): the start's router used the free tracks over fill, the new cells sit
+       under those wires, and the detailed router does not flag a special net over a pin. Others are spacing
+       errors between rerouted nets and held ones, including spine nets on M4, which the router did not report
+       against the special wires either.
+   * - ``drc``
+     - FAIL: one M2.S.6 and two M4.S.2 markers beyond a stock block's, at the same places
+   * - Verdict
+     - SIGNOFF FAIL: 25 groups passed; equiv, frozen, routing, drc and lvs failed
+
+What is next
+------------
+
+- ``route_window.py`` now also routes again every held net whose M1 or M2 wire crosses a new cell (434 nets on
+  the final placement, 1,101 nets in a window of 215.8 x 165.8 um), and holds the patches (``8b45c62``). Neither
+  change has been routed to the end.
+- The router does not check every rule between a routed net and a special wire, so holding every other net as
+  special leaves spacing errors next to the held wires. A window whose nets near the change stay regular, and only
+  the far ones special, would let the router see and repair them; this has not been tried.
+- The cause of the 36 registers' difference in ``equiv`` is not found.
+- Sign-off's other mutant draws left new-logic survivors (a +63 mantissa never counted) that need a better test.
+

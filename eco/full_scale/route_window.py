@@ -5,8 +5,8 @@ of a few hundred nets on the whole routed database costs about as much as the fi
 and moves wires that sign-off has passed. This script writes a scratch database in which only the changed nets can
 be routed:
 
-- A net is changed when its pins differ from the start database's (a new net, or one that gained or lost a pin).
-  Its wires come off, as do those of the nets listed with --also: nets that the markers of an earlier round named,
+- A net is changed when its pins differ from the start database's (a new net, or one that gained or lost a pin),
+  or when its wire on M1 or M2 crosses a new cell. Its wires come off, as do those of the nets listed with --also: nets that the markers of an earlier round named,
   whose held wires left a changed net no clean way through.
 - Every other signal and clock net becomes a special net, its routed shapes copied as special wires, so that both
   routers read them as fixed obstacles and neither moves them.
@@ -119,6 +119,8 @@ def main():
     parser.add_argument("--halo", type=float, default=4.0, help="um beyond the window whose shapes stay")
     parser.add_argument("--also", help="file of more nets to route, such as those an earlier round's markers named")
     parser.add_argument("--spine-drivers", default="", help="patterns of the clock spine's buffers, whose nets stay held")
+    parser.add_argument("--crossing-levels", default="2", help="highest routing level on which a held wire may not "
+                        "cross a new cell")
     parser.add_argument("--layers", default="M2 M3 M4 M5 M6 M7", help="routing layers blocked outside the window")
     args = parser.parse_args()
 
@@ -141,6 +143,48 @@ def main():
         fail(f"{len(gone)} nets of the start database are gone, such as {gone[:5]}")
     if not changed:
         fail("no net changed")
+    # Held wires that cross a new cell. The start's router used the free tracks over fill, and a new cell's pins
+    # and obstructions now sit under them; the detailed router does not flag a special net over a pin, so such a
+    # net must be routed again rather than held.
+    tech = db.getTech()
+    lowest = int(args.crossing_levels)
+    bin_size = 5 * dbu
+    new_boxes = {}
+    for inst in block.getInsts():
+        if start.findInst(inst.getName()) is None and inst.getMaster().getType() != "CORE_SPACER":
+            box = rect_of(inst.getBBox())
+            for bx in range(box.xMin() // bin_size, box.xMax() // bin_size + 1):
+                for by in range(box.yMin() // bin_size, box.yMax() // bin_size + 1):
+                    new_boxes.setdefault((bx, by), []).append(box)
+    known = {net.getName() for net in changed}
+    crossing = []
+    for net in block.getNets():
+        wire = net.getWire()
+        if is_supply(net) or net.getName() in known or wire is None or net.getBTerms() \
+                or on_spine(net, args.spine_drivers.split()):
+            continue
+        walker = odb.dbWirePathItr()
+        walker.begin(wire)
+        path = odb.dbWirePath()
+        path_shape = odb.dbWirePathShape()
+        shapes = []
+        while walker.getNextPath(path):
+            while walker.getNextShape(path_shape):
+                shape = path_shape.shape
+                layer = shape.getTechVia().getBottomLayer() if shape.isVia() and shape.getTechVia() is not None \
+                    else shape.getVia().getBottomLayer() if shape.isVia() else shape.getTechLayer()
+                if layer.getRoutingLevel() <= lowest:
+                    shapes.append(shape.getBox())
+        shapes += [box for layer, box in patch_rects(wire) if layer.getRoutingLevel() <= lowest]
+        if any(overlaps(shape, box) for shape in shapes
+               for bx in range(shape.xMin() // bin_size, shape.xMax() // bin_size + 1)
+               for by in range(shape.yMin() // bin_size, shape.yMax() // bin_size + 1)
+               for box in new_boxes.get((bx, by), [])):
+            changed.append(net)
+            crossing.append(net.getName())
+    print(f"route window: {len(crossing)} held nets cross a new cell on routing level {lowest} or below, and are "
+          f"routed again")
+
     # Nets that an earlier round's markers named, routed again too
     if args.also:
         with open(args.also) as listing:

@@ -76,12 +76,14 @@ RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pendi
   11.4 GB at 8 threads, against 1.4 to 1.9 h and 40 GB for a whole-die route), closure by six threshold-voltage
   swaps, and the final database and views. The project's checks on it passed (floorplan, spine, clock tree,
   central network, scan shift, four-state, release 1.0.2's bench with only the ID and 0x034 differences, views).
-  Its sign-off, `signoff run signoff/heron_cec_eco.toml`, did not pass: LVS found 27 shorts, because the window
-  left out the held nets' patch rectangles (fixed in `route_window.py` at `8b45c62`, not yet routed again);
-  `equiv` found the 36 rewired response registers' next states different from the patched resynthesis (cause not
-  found; `gatesim` passed every bench run on the final netlist); and `frozen` failed on two exception patterns
-  that matched nothing (removed). The rows stand in `signoff/pending`. The committed views stay 1.0.2's until
-  1.1 passes.
+  Its sign-off, `signoff run signoff/heron_cec_eco.toml` at `d7c2276`, ended SIGNOFF FAIL with 25 groups passed
+  (setup +15.5 ps, hold +5.6 ps, `gatesim`, `rtl` and the goals among them). LVS found 27 shorts and `routing`
+  and `drc` found shorts and spacing errors around the ECO: the window left out the held nets' patch rectangles,
+  held start wires ran over the new cells, and the router did not check every rule against held wires.
+  `route_window.py` now holds the patches and routes again the held wires that cross new cells (`8b45c62`,
+  `45d06b4`, not yet run). `equiv` found the 36 rewired response registers' next states different from the
+  patched resynthesis (cause not found). `frozen` failed on two unused exception patterns (removed). The rows
+  stand in `signoff/pending`, and the committed views stay 1.0.2's until 1.1 passes.
 - Open: a register reset at offset 0 of a sequence-store write rewrites sequence word 0, in release 1.0.2's RTL and
   1.1's, where the interface keeps the store's contents. `eco/full_scale/tb_word0_check.patch` holds the failing
   check, and `make -f eco/full_scale/eco.mk eco-known-miss` shows it failing; the RTL is not fixed.

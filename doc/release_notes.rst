@@ -10,9 +10,11 @@ counts in the interface). It is a functional ECO on release 1.0.2's signed-off r
 alone with the release's settings and imported at the response registers' D pins, placed with no start cell moved,
 routed in a window with every other wire held, and repaired by threshold-voltage swaps. The run is recorded in
 ``eco_full_scale.rst`` in the run records. It is not released. Its first whole build, at ``37b404e`` to
-``d7c2276``, passed the project's checks, but its sign-off failed on 27 LVS shorts (held nets' patch rectangles
-left out of the routing window, fixed in the script but not routed again), on ``equiv`` for the 36 rewired
-response registers (cause not found), and on two unused exception patterns of ``frozen``. The committed views
+``d7c2276``, passed the project's checks, but its sign-off failed on LVS, routing and DRC around the ECO (27
+shorts and spacing errors: held nets' patch rectangles were left out of the routing window, held start wires ran
+over the new cells, and the router did not check every rule against held wires; the first two are fixed in the
+script but not routed again), on ``equiv`` for the 36 rewired response registers (cause not found), and on two
+unused exception patterns of ``frozen``. The committed views
 remain release 1.0.2's.
 
 What changes for the chip

@@ -742,7 +742,8 @@ Route
 
 Only the changed nets are routed: the new nets and every start net whose pins changed (the registers' QN nets
 that the new logic reads, the response registers' old D nets, the clock leaves, scan enables and scan links that
-gain a pin). Every other wire is held. In a window around the changed nets' cells, each other net is made a
+gain a pin), and every start net whose wire on M1 or M2 crosses a new cell, since the start's router used the
+free tracks over fill. Every other wire is held. In a window around the changed nets' cells, each other net is made a
 special net with its wires copied as special wires, which both routers keep, and the window is routed with the
 flow's layers and settings. The changed nets' new wires are then copied into the placed database. When a window
 route leaves markers, the held nets that they name are routed again with the changed nets in the next round, up to

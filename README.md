@@ -85,8 +85,9 @@ RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pendi
   patched resynthesis (cause not found). `frozen` failed on two unused exception patterns (removed). The rows
   stand in `signoff/pending`, and the committed views stay 1.0.2's until 1.1 passes.
 - Open: a register reset at offset 0 of a sequence-store write rewrites sequence word 0, in release 1.0.2's RTL and
-  1.1's, where the interface keeps the store's contents. `eco/full_scale/tb_word0_check.patch` holds the failing
-  check, and `make -f eco/full_scale/eco.mk eco-known-miss` shows it failing; the RTL is not fixed.
+  1.1's, where the interface keeps the store's contents. `eco/full_scale/tb_word0_check.patch` holds the check,
+  which failed in a scratch run of the patched bench; `make -f eco/full_scale/eco.mk eco-known-miss` runs it and
+  passes only while it fails, but has not been run yet. The RTL is not fixed.
 - CI (`.ci/run`, `make -j 4 ci`), which now also runs release 1.1's lock, design and bench groups on the patched
   RTL, passed at `8405f78` on a fresh clone with an empty HOME in 1,378 s (23.0 min), over the requirements' aim
   of 20 minutes. It shared the machine with the ECO's final steps, so its time alone was not measured; at

@@ -233,11 +233,20 @@ Sign-off's own draw passed (28 of 30 over all modules, 18 of 20 in control logic
   catches two (framing counters never cleared, and the tap buffer's last-bit write during a reset). The sequence
   store's port reset shows only from some power-up states and in the four-state run. The other six do not reach the
   ports in any cycle of any test (redundant terms, reads that no consumer uses, or tags that are equal anyway).
-- Draw 3 failed the bar. Its survivors include the new logic's ``value == 7'h3f`` stuck at 0 (a +63 mantissa never
-  counted) and a write-response range in ``u_regs``; they are not answered yet.
+- Draw 3 failed the bar. Its survivors included the new logic's ``value == 7'h3f`` stuck at 0 (a +63 mantissa never
+  counted), a write-response range in ``u_regs``, the store arm of ``s_axil_bresp`` and bit 6 of the framing
+  counters. The bench now drives windows whose only limit mantissa is +63 or -64 at each of the eight positions
+  (176 windows), every register address during a core reset, store accesses after an error response, and each
+  framing counter past 63; each check fails on its mutant applied by hand. Two survivors (``!idft_busy`` in
+  ``pipeline_idle`` and ``publish`` set in reset) do not show at the ports. Run again with this bench, draw 3 passed
+  both bars, with four survivors left (a sine-table bit, an SRAM read bit, a tracker sum bit and the tap buffer's
+  ``word_starts_bank`` condition). Sign-off's own draw still passes with the same four survivors as before.
 - Draw 4 passed.
 
 While writing those tests, a register reset at offset 0 of a sequence-store write was found to rewrite sequence
 word 0, in the start RTL and 1.1's, where the interface keeps the store's contents. The check is kept in
-``eco/full_scale/tb_word0_check.patch``, outside ``tb.patch`` so that the bench still passes; the RTL is not fixed.
+``eco/full_scale/tb_word0_check.patch``, outside ``tb.patch`` so that the bench still passes, and
+``eco-known-miss`` shows it failing in ``test=reset``; the RTL is not fixed. The same work found that the register
+block answers SLVERR to a write whose address alone was taken before a core reset, where the interface gives OKAY
+(README, known weaknesses).
 

@@ -277,9 +277,9 @@ ECO_MISS := build/eco/known_miss
 eco-known-miss: $(ECO_SOURCES_STAMP)
 	@rm -rf $(ECO_MISS) && cp -r $(ECO_SRC) $(ECO_MISS)
 	patch -d $(ECO_MISS) -p1 --batch --fuzz=0 < $(ECO_DIR)/tb_word0_check.patch
-	-cd $(ECO_MISS) && $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_RUNS=registers > bench.log 2>&1
-	@if grep -q "changed word 0" $(ECO_MISS)/build/bench/registers.log; then \
-		grep -m 1 "changed word 0" $(ECO_MISS)/build/bench/registers.log | sed 's/^/eco-known-miss: still fails: /'; \
+	-cd $(ECO_MISS) && $(MAKE) --no-print-directory -f tb/bench.mk bench BENCH_RUNS=reset BENCH_START_SEEDS= > bench.log 2>&1
+	@if grep -q "changed word 0" $(ECO_MISS)/build/bench/reset.log; then \
+		grep -m 1 "changed word 0" $(ECO_MISS)/build/bench/reset.log | sed 's/^/eco-known-miss: still fails: /'; \
 	else \
-		echo "eco-known-miss: the word-0 check no longer fails ($(ECO_MISS)/build/bench/registers.log)"; exit 1; \
+		echo "eco-known-miss: the word-0 check no longer fails ($(ECO_MISS)/build/bench/reset.log)"; exit 1; \
 	fi

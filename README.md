@@ -86,8 +86,8 @@ RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pendi
   stand in `signoff/pending`, and the committed views stay 1.0.2's until 1.1 passes.
 - Open: a register reset at offset 0 of a sequence-store write rewrites sequence word 0, in release 1.0.2's RTL and
   1.1's, where the interface keeps the store's contents. `eco/full_scale/tb_word0_check.patch` holds the check,
-  which failed in a scratch run of the patched bench; `make -f eco/full_scale/eco.mk eco-known-miss` runs it and
-  passes only while it fails, but has not been run yet. The RTL is not fixed.
+  and `make -f eco/full_scale/eco.mk eco-known-miss`, which passes only while the check fails, showed it failing
+  in `test=reset` (`changed word 0: 42b696a55a000000, was 42b696a539caef7f`). The RTL is not fixed.
 - CI (`.ci/run`, `make -j 4 ci`), which now also runs release 1.1's lock, design and bench groups on the patched
   RTL, passed at `8405f78` on a fresh clone with an empty HOME in 1,378 s (23.0 min), over the requirements' aim
   of 20 minutes. It shared the machine with the ECO's final steps, so its time alone was not measured; at
@@ -95,10 +95,15 @@ RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pendi
 
 ## Known weaknesses
 
-- Mutant draws other than sign-off's own (seeds 2 and 3 on release 1.1's design) left survivors. The bench now
-  catches the framing counters never cleared and the tap buffer's last-bit write; the others of draw 2 do not show
-  at the ports (`runs/eco_full_scale.rst`). Draw 3's survivors are not answered yet, among them the new logic's
-  `value == 7'h3f` stuck at 0 (a +63 mantissa never counted) and a write-response range in `u_regs`.
+- Mutant draws other than sign-off's own (seeds 2 and 3 on release 1.1's design) left survivors. The 1.1 bench
+  now catches six of them, the new logic's +63 mantissa among them, and draw 3 passes its bars; the rest do not
+  show at the ports, or only from some power-up states (`runs/eco_full_scale.rst`). Draw 3 still leaves four
+  survivors within the bars, one of them the tap buffer's `word_starts_bank` condition.
+- The interface and the register block disagree on when a write is in flight. The RTL marks a write as having met
+  a core reset once its address or its data alone was taken, and then answers SLVERR; the interface counts a write
+  as in flight only once both are taken. A scratch run of a STATUS write whose address was taken before a core
+  reset and whose data came after it was answered SLVERR where the interface gives OKAY. No bench step covers it,
+  and neither document has been changed.
 - The ECO's closure chose its swaps on an extraction that missed the wires of the new flops' pins and nets (bare
   brackets in their names, escaped only from `eco-final` on).
 

@@ -698,24 +698,31 @@ The new logic
   ``write_address[12]`` is low and the register block is not in reset. The core is blocked when
   ``u_core_reset.reset`` or the request's ``read_reset_seen`` or ``write_reset_seen`` is set. Each new term is
   zero in every cycle in which the start netlist's value stands. Nothing else of the register block changes, and
-  a write of 0x034 writes no register. In the netlist the engine's idle state is ``engine[0]`` set, and every flop
-  gives only QN.
+  a write of 0x034 writes no register. Synthesis recoded the engine one-hot (``engine[0]`` idle, ``engine[2]``
+  the sequence state), and its logic lets the sequence bit win when both are set. The hook-up takes the engine as
+  idle when ``engine[0]`` is set and ``engine[2]`` is not, so that every response register's next state equals the
+  patched resynthesis' for every register value, the unreachable ones included, as the sign-off's ``equiv``
+  compares them. Every flop gives only QN.
 
 Both parts are synthesized together, alone, with the start release's synthesis settings
 (``make -f eco/full_scale/eco.mk eco-synth``), behind a wrapper (``eco/full_scale/eco_top.sv``) whose inputs are
 the start netlist's nets: the registers' QN nets, since the scan flops have no Q, and the response registers' old
-D nets. Synthesis folds the inversions into the new gates. The result has 385 cells, 35 of them flip-flops
+D nets. Synthesis folds the inversions into the new gates. The result has 390 cells, 35 of them flip-flops
 (``DFFHQNx1``, which the ECO swaps for ``SDFHx1`` as the flow's scan replacement does, named
 ``u_full_scale.bin_count[0]`` and so on, as in a synthesis of the patched RTL) and 60 inverters. Apart, the
-counting module has 334 cells and the read-path hook-up (``eco/full_scale/hookup.sv``) 71. With hold and slew
-buffers the plan counts about 450 cells, and the ECO's sign-off allows twice that.
+counting module had 334 cells and the read-path hook-up (``eco/full_scale/hookup.sv``) 71, before the hook-up
+read ``engine[2]``. With hold and slew buffers the plan counts about 450 cells, and the ECO's sign-off allows
+twice that.
 
 ``make -f eco/full_scale/eco.mk eco-hookup-proof`` opens up the start and the patched register blocks, with every
 flip-flop as a free state input, and proves with Yosys's SAT solver that the start block's next state passed
 through the hook-up equals the patched block's for every register (86 terms), over every state and input. The
 same proof fails on a copy of the hook-up without the rule that a complete write goes first. It reads the hook-up
 on the registers' true values (the engine's idle state taken as the RTL's encoding), so the final netlist's
-equivalence, with the netlist's own encoding, still rests on the sign-off's ``equiv``, which has not run yet.
+equivalence, with the netlist's own encoding, rests on the sign-off's ``equiv``. Its first run failed on the 36
+response registers: the hook-up then took ``engine[0]`` alone as idle, and in the unreachable state with
+``engine[0]`` and ``engine[2]`` both set it differed from the resynthesis. The hook-up now also reads
+``engine[2]``.
 
 Where the cells go, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -15,6 +15,7 @@ module heron_full_scale_eco (
     input  logic [55:0] word_data_qn,
 
     input  logic        engine_idle_qn,
+    input  logic        engine_sequence_qn,
     input  logic        aw_held_qn,
     input  logic        w_held_qn,
     input  logic        ar_held_qn,
@@ -51,6 +52,7 @@ module heron_full_scale_eco (
     heron_full_scale_hookup u_hookup (
         .full_scale          (full_scale),
         .engine_idle_qn      (engine_idle_qn),
+        .engine_sequence_qn  (engine_sequence_qn),
         .aw_held_qn          (aw_held_qn),
         .w_held_qn           (w_held_qn),
         .ar_held_qn          (ar_held_qn),

@@ -7,6 +7,7 @@ module heron_full_scale_hookup (
     input  logic [31:0] full_scale,
 
     input  logic        engine_idle_qn,
+    input  logic        engine_sequence_qn,
     input  logic        aw_held_qn,
     input  logic        w_held_qn,
     input  logic        ar_held_qn,
@@ -32,7 +33,10 @@ module heron_full_scale_hookup (
     logic [12:2] read_address;
     logic [12:2] write_address;
 
-    assign idle = !engine_idle_qn;
+    // Synthesis recoded the engine one-hot, and its logic lets the sequence state's bit win over the idle bit.
+    // Taking idle as the idle bit without the sequence bit gives the same next state for every register value,
+    // the unreachable ones too, which is how the equivalence check compares them.
+    assign idle = !engine_idle_qn && engine_sequence_qn;
     assign write_pair = !aw_held_qn && !w_held_qn;
     assign read_address = ~read_address_qn;
     assign write_address = ~write_address_qn;

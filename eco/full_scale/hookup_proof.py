@@ -24,6 +24,7 @@ HOOKUP = """
     heron_full_scale_hookup u_hook (
         .full_scale          (w_full_scale),
         .engine_idle_qn      (w_engine_q != 2'd0),
+        .engine_sequence_qn  (w_engine_q != 2'd1),
         .aw_held_qn          (!w_aw_held_q),
         .w_held_qn           (!w_w_held_q),
         .ar_held_qn          (!w_ar_held_q),

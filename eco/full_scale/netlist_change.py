@@ -37,6 +37,7 @@ def port_map(block):
         "bin_valid_qn": qn_net(block, r"u_descrambler\.bin_valid\$"),
         "word_valid_qn": qn_net(block, r"u_quantizer\.word_valid\$"),
         "engine_idle_qn": qn_net(block, r"u_regs\.engine\[0\]\$"),
+        "engine_sequence_qn": qn_net(block, r"u_regs\.engine\[2\]\$"),
         "aw_held_qn": qn_net(block, r"u_regs\.aw_held\$"),
         "w_held_qn": qn_net(block, r"u_regs\.w_held\$"),
         "ar_held_qn": qn_net(block, r"u_regs\.ar_held\$"),

@@ -225,7 +225,10 @@ def main():
                       min(die.xMax(), max(b.xMax() for b in boxes) + margin),
                       min(die.yMax(), max(b.yMax() for b in boxes) + margin))
     halo = int(args.halo * dbu)
-    keep = odb.Rect(window.xMin() - halo, window.yMin() - halo, window.xMax() + halo, window.yMax() + halo)
+    # The kept box stays inside the die: a box past the die's edge has no tracks there, and the global router then
+    # stops on an edge of no capacity (GRT-0228)
+    keep = odb.Rect(max(die.xMin(), window.xMin() - halo), max(die.yMin(), window.yMin() - halo),
+                    min(die.xMax(), window.xMax() + halo), min(die.yMax(), window.yMax() + halo))
     print(f"route window: ({window.xMin() / dbu:.1f}, {window.yMin() / dbu:.1f}) to ({window.xMax() / dbu:.1f}, "
           f"{window.yMax() / dbu:.1f}) um, {window.dx() / dbu:.1f} x {window.dy() / dbu:.1f} um of a "
           f"{die.dx() / dbu:.1f} x {die.dy() / dbu:.1f} um die")

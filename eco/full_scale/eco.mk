@@ -167,8 +167,11 @@ ECO_LEFS = $(shell for name in TECH_LEF SC_LEF ADDITIONAL_LEFS; do \
 	$(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=/tmp print-$$name \
 	| sed -n "s/^$$name: //p"; done)
 
+# Held nets that a check of an earlier build's routed result named, routed again from the first round, if listed
+ECO_ROUTE_ALSO := $(wildcard $(ECO_DIR)/route_also.txt)
+
 ECO_ROUTE_KEY := $(call eco_hash,<(echo $(ECO_PLACE_KEY) 4 10 $(call eco_config_value,HERON_ECO_ROUTE_ITERATIONS)) $(addprefix $(ECO_DIR)/,route_window.py route.tcl \
-	route_rounds.sh route_copy.py) <(grep "^export HERON_SPINE_DRIVERS" flow/config.mk))
+	route_rounds.sh route_copy.py) <(grep "^export HERON_SPINE_DRIVERS" flow/config.mk) $(ECO_ROUTE_ALSO))
 
 ECO_SPINE_DRIVERS = $(shell sed -n 's/^export HERON_SPINE_DRIVERS *= *//p' flow/config.mk)
 
@@ -178,7 +181,7 @@ eco-route: $(ECO_STEPS)/route-$(ECO_ROUTE_KEY)
 
 $(ECO_STEPS)/route-$(ECO_ROUTE_KEY): $(ECO_STEPS)/place-$(ECO_PLACE_KEY)
 	@rm -f $(ECO_STEPS)/route-* && rm -rf $(ECO_ROUTE) && mkdir -p $(ECO_ROUTE)
-	HERON_ECO_LEFS="$(ECO_LEFS)" HERON_ECO_SPINE_DRIVERS="$(ECO_SPINE_DRIVERS)" \
+	HERON_ECO_LEFS="$(ECO_LEFS)" HERON_ECO_SPINE_DRIVERS="$(ECO_SPINE_DRIVERS)" HERON_ECO_ALSO="$(ECO_ROUTE_ALSO)" \
 		$(ECO_DIR)/route_rounds.sh $(ECO_START_ODB) $(ECO_PLACED_ODB) $(ECO_ROUTE) \
 		$(or $(NUM_CORES),8) 4 10 $(call eco_config_value,HERON_ECO_ROUTE_ITERATIONS)
 	@touch $@

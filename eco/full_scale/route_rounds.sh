@@ -6,12 +6,18 @@
 # (route_copy.py). FIRST, when given, resumes at that round from the nets that OUT_DIR/also.txt lists.
 #
 # Usage: route_rounds.sh START_ODB PLACED_ODB OUT_DIR THREADS ROUNDS SHORT LONG [FIRST], with HERON_ECO_LEFS and
-# HERON_ECO_SPINE_DRIVERS set
+# HERON_ECO_SPINE_DRIVERS set, and HERON_ECO_ALSO optional
 set -euo pipefail
 start=$1 placed=$2 out=$3 threads=$4 rounds=$5 short=$6 long=$7 first=${8:-1}
 here=$(cd "$(dirname "$0")" && pwd)
 if [ "$first" -eq 1 ]; then
+  # HERON_ECO_ALSO, when set, names a file of held nets to route again from the first round: nets that a check
+  # of an earlier build's routed result named
   : > "$out/also.txt"
+  if [ -n "${HERON_ECO_ALSO:-}" ]; then
+    { grep -v '^#' "$HERON_ECO_ALSO" || true; } | sed '/^\s*$/d' | sort -u > "$out/also.txt"
+    echo "round 1: $(wc -l < "$out/also.txt") nets named in $HERON_ECO_ALSO are routed again"
+  fi
 fi
 for round in $(seq "$first" "$rounds"); do
   iterations=$short

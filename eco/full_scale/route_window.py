@@ -6,8 +6,9 @@ and moves wires that sign-off has passed. This script writes a scratch database 
 be routed:
 
 - A net is changed when its pins differ from the start database's (a new net, or one that gained or lost a pin),
-  or when its wire on M1 or M2 crosses a new cell. Its wires come off, as do those of the nets listed with --also: nets that the markers of an earlier round named,
-  whose held wires left a changed net no clean way through.
+  or when its wire on M1 or M2 crosses a new cell or comes within a margin of it. Its wires come off, as do those
+  of the nets listed with --also: nets that the markers of an earlier round named, whose held wires left a changed
+  net no clean way through, or that a check of the routed result named.
 - Every other signal and clock net becomes a special net, its routed shapes copied as special wires, so that both
   routers read them as fixed obstacles and neither moves them.
 - The window is the bounding box of the changed nets' cells plus a margin. The die is cut to a slightly larger
@@ -121,6 +122,9 @@ def main():
     parser.add_argument("--spine-drivers", default="", help="patterns of the clock spine's buffers, whose nets stay held")
     parser.add_argument("--crossing-levels", default="2", help="highest routing level on which a held wire may not "
                         "cross a new cell")
+    parser.add_argument("--crossing-margin", type=float, default=0.04,
+                        help="um around a new cell that a held wire may not enter either, for the end-of-line keep-out "
+                        "(0.025 um) and corner spacing (0.02 um) of M2")
     parser.add_argument("--layers", default="M2 M3 M4 M5 M6 M7", help="routing layers blocked outside the window")
     args = parser.parse_args()
 
@@ -143,16 +147,18 @@ def main():
         fail(f"{len(gone)} nets of the start database are gone, such as {gone[:5]}")
     if not changed:
         fail("no net changed")
-    # Held wires that cross a new cell. The start's router used the free tracks over fill, and a new cell's pins
-    # and obstructions now sit under them; the detailed router does not flag a special net over a pin, so such a
-    # net must be routed again rather than held.
+    # Held wires that cross a new cell or come within the margin of it. The start's router used the free tracks
+    # over fill, and a new cell's pins and obstructions now sit under them; the detailed router does not flag a
+    # special net over or next to a pin, so such a net must be routed again rather than held.
     tech = db.getTech()
     lowest = int(args.crossing_levels)
     bin_size = 5 * dbu
     new_boxes = {}
+    reach = int(args.crossing_margin * dbu)
     for inst in block.getInsts():
         if start.findInst(inst.getName()) is None and inst.getMaster().getType() != "CORE_SPACER":
             box = rect_of(inst.getBBox())
+            box = odb.Rect(box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach)
             for bx in range(box.xMin() // bin_size, box.xMax() // bin_size + 1):
                 for by in range(box.yMin() // bin_size, box.yMax() // bin_size + 1):
                     new_boxes.setdefault((bx, by), []).append(box)
@@ -182,8 +188,8 @@ def main():
                for box in new_boxes.get((bx, by), [])):
             changed.append(net)
             crossing.append(net.getName())
-    print(f"route window: {len(crossing)} held nets cross a new cell on routing level {lowest} or below, and are "
-          f"routed again")
+    print(f"route window: {len(crossing)} held nets cross a new cell or come within {args.crossing_margin} um of it "
+          f"on routing level {lowest} or below, and are routed again")
 
     # Nets that an earlier round's markers named, routed again too
     if args.also:

@@ -4,7 +4,7 @@ FULL_SCALE ECO on release 1.0.2
 Release 1.1 adds the ``FULL_SCALE`` register as an ECO on release 1.0.2's signed-off database (the flow's ECO
 stage output, sha1 ``a88a2e1439099e1cb3b9``). Every step is a target of ``eco/full_scale/eco.mk``, run here in
 ``/work/main`` with the build folder on ``/var/cache`` and 8 threads. This record covers placement, the route and
-what came after it.
+what came after it, for the first build (``37b404e`` to ``d7c2276``) and the second (``a7577e9``, ``8441d0c``).
 
 Netlist change and placement
 ----------------------------
@@ -210,8 +210,86 @@ failed every layout group, because the configuration named a folder that ``eco-f
    * - Verdict
      - SIGNOFF FAIL: 25 groups passed; equiv, frozen, routing, drc and lvs failed
 
+Second build
+------------
+
+Run at ``a7577e9`` and ``8441d0c`` (``eco-netlist`` to ``eco-final``, ``make views``, ``make final-checks``, then
+``signoff run signoff/heron_cec_eco.toml -j 8`` without ``--record``), with three fixes:
+
+- ``equiv``. A scratch SAT comparison of the 36 response registers' next-state cones, cut from the first build's
+  final netlist and the patched resynthesis (Yosys, the cells' Liberty functions), found them equal whenever the
+  engine's state bits are one-hot, and different only in the unreachable state with ``engine[0]`` (idle) and
+  ``engine[2]`` (sequence) both set: synthesis recoded the engine one-hot, its logic lets the sequence bit win,
+  and the hook-up took ``engine[0]`` alone as idle. The hook-up now takes idle as ``engine[0]`` without
+  ``engine[2]`` (390 cells, 5 more); the same comparison on the new netlist found no difference, and
+  ``eco-hookup-proof`` still passes and still fails on its damaged copy.
+- ``route_window.py`` keeps the held nets' patch rectangles, clips the kept box to the die (a box past the die's
+  edge stopped the global router with GRT-0228 on an edge of no capacity), and routes again every held net whose
+  M1 or M2 wire crosses a new cell or comes within 0.04 um of one (the end-of-line keep-out and corner spacing of
+  M2 reach 0.025 and 0.02 um).
+- A file of held nets to route again from the first round (``eco/full_scale/route_also.txt``), for nets that a
+  check of an earlier build named.
+
+Placement and route, 8 threads::
+
+    eco place: 390 new cells
+    eco place: new cells legalized, largest move 10.4 um from the seed
+    eco scan: chain 3 gains 20 flops, 1053 to 1073 (chains 4, 5 and 6: 1,058, 1,060 and 1,056)
+    eco hold: 25 buffers on 70 new scan links
+    eco place: no start cell moved
+    eco place: 180268 fill and decap cells put back, 512 gave way to new cells
+    round 1: route window: 613 held nets cross a new cell or come within 0.04 um of it on routing level 2 or below
+    round 1: route window: 1283 nets to route, 415 of them new
+    round 1: route window: (64.3, 0.0) to (280.2, 159.6) um, 215.8 x 159.6 um of a 280.2 x 234.4 um die
+    round 1: eco route: detailed route took 1237 s
+    round 1: eco route: 0 DRC markers, 0 changed nets without wires
+    round 1: eco route: Maximum resident set size (kbytes): 16044296
+
+One round of 20 min 49 s and 16.0 GB routed all 1,283 nets clean, against 49.7 minutes in three rounds for the
+first build's 704 nets. Closure (``eco-close``) swapped one new flop to RVT: before, SS setup +5.06 ps and FF hold
++1.73 ps; after, +5.06 and +6.42 ps (the stage's extraction). The final database's sha1 begins
+``040981521fd02b96309f``.
+
+``make final-checks`` on it: all passed. Utilization 46.5%, SLVT 10.8%, clock tree SS 318.5 ps and 53.3 ps, FF
+218.7 and 38.7 ps, central network +69.5 ps, spine 97.9% of 4,222 um on M6 and M7 with 45 of 45 nets on the rule,
+scan shift through all 16 chains, four-state on 1.1's RTL, the views against the database (setup and hold 0.00
+ps, clock to output within 0.91 ps), and release 1.0.2's bench on the 1.1 netlist with only the expected
+differences.
+
+Sign-off, 25 groups passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - ``equiv``, ``lvs``, ``drc``
+     - Nothing failed under their rows; each failed only because its row still stood in ``signoff/pending``. The
+       rows are removed.
+   * - ``slack``
+     - PASS: setup +13.6 ps (func, SS), hold +6.4 ps (FF, both modes)
+   * - ``goals``
+     - PASS: ``cells_added`` 415, ``cells_removed`` 0, ``cells_moved`` 0, 1,245 nets rerouted
+   * - ``routing``
+     - OPEN: 6 errors in three places, each between a net routed in the window and a held one: corner spacing on
+       M2 (``_046679_``, held ``_046680_``), corner spacing on M3 (``_027747_``, held ``_028040_``), and end-of-line
+       keep-out and spacing on M3 (``net380``, held ``_072741_``). The router checks shorts and spacing against the
+       held special wires, but not these rules.
+   * - ``rebuilt``
+     - OPEN: the committed views are still 1.0.2's
+   * - ``record``
+     - not run with ``--record``
+   * - Verdict
+     - SIGNOFF FAIL: equiv, drc, lvs (rows to remove) and record; open: routing, rebuilt
+
 What is next
 ------------
+
+- The three held nets are in ``route_also.txt`` and are routed again from the first round; whether their new wires
+  meet held ones cleanly is known only from the next check.
+- A clean ``routing``, then ``signoff run --record``, ``make views-commit``, and release 1.1 from a clean checkout.
+
+First build's next steps, as written then:
 
 - ``route_window.py`` now also routes again every held net whose M1 or M2 wire crosses a new cell (434 nets on
   the final placement, 1,101 nets in a window of 215.8 x 165.8 um), and holds the patches (``8b45c62``). Neither

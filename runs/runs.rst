@@ -325,3 +325,16 @@ has a record in this folder.
      - 0 router markers; 27 LVS shorts
      - 46.5% utilization
      - ``eco_full_scale.rst``
+   * - Release 1.1 ECO, second build: ``eco.mk`` steps, ``make final-checks`` and ``signoff run
+       signoff/heron_cec_eco.toml`` without ``--record``
+     - ``a7577e9``, ``8441d0c``
+     - hook-up reading ``engine[2]``, window route of 1,283 nets in one round (20.8 min, 16.0 GB), one swap;
+       final checks all pass; sign-off: 25 groups passed, ``equiv``, ``lvs`` and ``drc`` clean, ``routing`` 6
+       errors between routed and held wires
+     - +13.6 (sign-off)
+     - 0
+     - +6.4 (FF, sign-off)
+     - 0 in the window
+     - 0 router markers; 6 in sign-off's ``routing``; 0 LVS shorts
+     - 46.5% utilization
+     - ``eco_full_scale.rst``

@@ -71,19 +71,15 @@ RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pendi
 - Closed: everything that release 1.0.2 signs off, and the cause of the rebuilds that parted from the release
   (`runs/rebuild_1_0_2.rst`).
 - Open: release 1.1, the `FULL_SCALE` register as an ECO on release 1.0.2's routed database
-  (`eco/full_scale/`, `runs/eco_full_scale.rst`). Its first whole build ran at `37b404e` to `d7c2276`: 385 new
-  cells and 28 hold buffers placed with no start cell moved, a window route of 704 nets in three rounds (49.7 min,
-  11.4 GB at 8 threads, against 1.4 to 1.9 h and 40 GB for a whole-die route), closure by six threshold-voltage
-  swaps, and the final database and views. The project's checks on it passed (floorplan, spine, clock tree,
-  central network, scan shift, four-state, release 1.0.2's bench with only the ID and 0x034 differences, views).
-  Its sign-off, `signoff run signoff/heron_cec_eco.toml` at `d7c2276`, ended SIGNOFF FAIL with 25 groups passed
-  (setup +15.5 ps, hold +5.6 ps, `gatesim`, `rtl` and the goals among them). LVS found 27 shorts and `routing`
-  and `drc` found shorts and spacing errors around the ECO: the window left out the held nets' patch rectangles,
-  held start wires ran over the new cells, and the router did not check every rule against held wires.
-  `route_window.py` now holds the patches and routes again the held wires that cross new cells (`8b45c62`,
-  `45d06b4`, not yet run). `equiv` found the 36 rewired response registers' next states different from the
-  patched resynthesis (cause not found). `frozen` failed on two unused exception patterns (removed). The rows
-  stand in `signoff/pending`, and the committed views stay 1.0.2's until 1.1 passes.
+  (`eco/full_scale/`, `runs/eco_full_scale.rst`). Its second build, at `a7577e9` and `8441d0c`, placed 390 new
+  cells and 25 hold buffers with no start cell moved, routed 1,283 nets in one window round (20.8 min, 16.0 GB at 8
+  threads, against 1.4 to 1.9 h and 40 GB for a whole-die route), closed with one threshold-voltage swap, and
+  passed every project check on the final database. Its sign-off (`signoff run signoff/heron_cec_eco.toml`,
+  without `--record`) passed 25 groups, `equiv`, `lvs` and `drc` among them once their pending rows were removed
+  (setup +13.6 ps, hold +6.4 ps, 415 cells added, 0 moved). `routing` still found 6 corner-spacing and end-of-line
+  errors between routed and held wires, which the router does not check against held wires; the three held nets
+  are routed again in the next build (`eco/full_scale/route_also.txt`). The committed views stay 1.0.2's until
+  1.1 passes.
 - Open: a register reset at offset 0 of a sequence-store write rewrites sequence word 0, in release 1.0.2's RTL and
   1.1's, where the interface keeps the store's contents. `eco/full_scale/tb_word0_check.patch` holds the check,
   and `make -f eco/full_scale/eco.mk eco-known-miss`, which passes only while the check fails, showed it failing
@@ -104,7 +100,7 @@ RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pendi
   as in flight only once both are taken. A scratch run of a STATUS write whose address was taken before a core
   reset and whose data came after it was answered SLVERR where the interface gives OKAY. No bench step covers it,
   and neither document has been changed.
-- The ECO's closure chose its swaps on an extraction that missed the wires of the new flops' pins and nets (bare
+- The ECO's closure chooses its swaps on an extraction that misses the wires of the new flops' pins and nets (bare
   brackets in their names, escaped only from `eco-final` on).
 
 - Four drawn mutants survive, within the bars: two clock gates forced open (power only), the 32-bit symbol timer's
@@ -115,8 +111,9 @@ RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pendi
   and routing, DRC and LVS read them as black boxes.
 - The flow's ECO stage repairs only by threshold-voltage swaps; its added-cell path needs a detailed route of the
   whole die, which it has not finished (`runs/eco_incremental.rst`). Release 1.1's window route
-  (`eco/full_scale/route_window.py`) routes added cells with every other wire held, but its first build left 27
-  shorts, and the fix is not yet proved by a clean LVS.
+  (`eco/full_scale/route_window.py`) routes added cells with every other wire held. The detailed router does not
+  check corner spacing or end-of-line rules between its wires and held ones, so a clean window route can still
+  leave such errors, which only sign-off's `routing` finds (6 in the second build).
 - Hold at FF is +6.4 ps, on grid SRAM 3's write data.
 - The detailed router takes the spine's guides as a cost, not a bound. A build could leave a spine net on M4 or M5,
   and `make check-spine` would then fail it.

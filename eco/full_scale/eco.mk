@@ -186,6 +186,27 @@ $(ECO_STEPS)/route-$(ECO_ROUTE_KEY): $(ECO_STEPS)/place-$(ECO_PLACE_KEY)
 		$(or $(NUM_CORES),8) 4 10 $(call eco_config_value,HERON_ECO_ROUTE_ITERATIONS)
 	@touch $@
 
+# A second pass on the routed database, when eco/full_scale/route_fix.txt lists nets: only those nets are routed
+# again, with every other wire held, including the first pass's. It serves the few held wires that sign-off's
+# routing check named against routed ones, which the router does not check (corner spacing, end-of-line), without
+# routing every changed net again.
+ECO_ROUTE_FIX_LIST := $(wildcard $(ECO_DIR)/route_fix.txt)
+ECO_ROUTE_FIX := build/eco/route_fix
+ECO_ROUTE_FIX_KEY := $(call eco_hash,<(echo $(ECO_ROUTE_KEY)) $(ECO_ROUTE_FIX_LIST))
+ECO_ROUTE_FINAL_ODB := $(if $(ECO_ROUTE_FIX_LIST),$(ECO_ROUTE_FIX)/eco_routed.odb,$(ECO_ROUTED_ODB))
+
+.PHONY: eco-route-fix
+
+eco-route-fix: $(ECO_STEPS)/route_fix-$(ECO_ROUTE_FIX_KEY)
+
+$(ECO_STEPS)/route_fix-$(ECO_ROUTE_FIX_KEY): $(ECO_STEPS)/route-$(ECO_ROUTE_KEY)
+	@rm -f $(ECO_STEPS)/route_fix-* && rm -rf $(ECO_ROUTE_FIX) && mkdir -p $(ECO_ROUTE_FIX)
+	$(if $(ECO_ROUTE_FIX_LIST),HERON_ECO_LEFS="$(ECO_LEFS)" HERON_ECO_SPINE_DRIVERS="$(ECO_SPINE_DRIVERS)" \
+		HERON_ECO_ALSO="$(ECO_ROUTE_FIX_LIST)" HERON_ECO_WINDOW_ARGS=--only-listed \
+		$(ECO_DIR)/route_rounds.sh $(ECO_START_ODB) $(ECO_ROUTED_ODB) $(ECO_ROUTE_FIX) \
+		$(or $(NUM_CORES),8) 4 10 $(call eco_config_value,HERON_ECO_ROUTE_ITERATIONS),@echo "eco-route-fix: no list, nothing to do")
+	@touch $@
+
 # The whole patched RTL synthesized with the start release's synthesis settings, for sign-off's equiv
 ECO_RESYNTH := build/eco/resynth
 ECO_RTL = $(addprefix $(abspath $(ECO_SRC))/,$(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_SRC)/design.json'))['files']))"))
@@ -208,21 +229,21 @@ ECO_CLOSE_ENV = HERON_SDC=$(abspath flow/constraints/heron_cec_func.sdc) HERON_E
 	HERON_ECO_ADD_CELLS=0 HERON_ECO_ROUTE_ITERATIONS=$(call eco_config_value,HERON_ECO_ROUTE_ITERATIONS)
 ECO_CLOSED_ODB := $(ECO_CLOSE)/5_route.odb
 
-ECO_CLOSE_KEY := $(call eco_hash,<(echo $(ECO_ROUTE_KEY)) flow/scripts/eco.tcl flow/scripts/eco_apply.py \
+ECO_CLOSE_KEY := $(call eco_hash,<(echo $(ECO_ROUTE_FIX_KEY)) flow/scripts/eco.tcl flow/scripts/eco_apply.py \
 	flow/constraints/heron_cec_func.sdc <(grep "^export HERON_ECO_" flow/config.mk))
 
 .PHONY: eco-close
 
 eco-close: $(ECO_STEPS)/close-$(ECO_CLOSE_KEY)
 
-$(ECO_STEPS)/close-$(ECO_CLOSE_KEY): $(ECO_STEPS)/route-$(ECO_ROUTE_KEY)
+$(ECO_STEPS)/close-$(ECO_CLOSE_KEY): $(ECO_STEPS)/route_fix-$(ECO_ROUTE_FIX_KEY)
 	@rm -f $(ECO_STEPS)/close-* && rm -rf $(ECO_CLOSE) && mkdir -p $(ECO_CLOSE)
-	$(ECO_CLOSE_ENV) HERON_ECO_IN=$(ECO_ROUTED_ODB) HERON_ECO_OUT=$(ECO_CLOSED_ODB) \
+	$(ECO_CLOSE_ENV) HERON_ECO_IN=$(ECO_ROUTE_FINAL_ODB) HERON_ECO_OUT=$(ECO_CLOSED_ODB) \
 		openroad -no_init -threads $(or $(NUM_CORES),8) -exit flow/scripts/eco.tcl > $(ECO_CLOSE)/eco.log 2>&1 \
 		|| { tail -20 $(ECO_CLOSE)/eco.log; exit 1; }
 	@grep "^eco:" $(ECO_CLOSE)/eco.log
 	@if grep -q "^eco: no wire to change" $(ECO_CLOSE)/eco.log; then \
-		HERON_ECO_IN=$(ECO_ROUTED_ODB) HERON_ECO_SWAPS=$(ECO_CLOSE)/swaps.txt HERON_ECO_OUT=$(ECO_CLOSED_ODB) \
+		HERON_ECO_IN=$(ECO_ROUTE_FINAL_ODB) HERON_ECO_SWAPS=$(ECO_CLOSE)/swaps.txt HERON_ECO_OUT=$(ECO_CLOSED_ODB) \
 			openroad -python -exit flow/scripts/eco_apply.py > $(ECO_CLOSE)/eco_apply.log 2>&1 \
 			|| { tail -20 $(ECO_CLOSE)/eco_apply.log; exit 1; }; \
 		grep "^eco apply:" $(ECO_CLOSE)/eco_apply.log; \
@@ -231,7 +252,7 @@ $(ECO_STEPS)/close-$(ECO_CLOSE_KEY): $(ECO_STEPS)/route-$(ECO_ROUTE_KEY)
 			|| { tail -20 $(ECO_CLOSE)/judge.log; exit 1; }; \
 		grep "^eco:" $(ECO_CLOSE)/judge.log; \
 	elif grep -q "^eco: unchanged" $(ECO_CLOSE)/eco.log; then \
-		cp $(ECO_ROUTED_ODB) $(ECO_CLOSED_ODB); \
+		cp $(ECO_ROUTE_FINAL_ODB) $(ECO_CLOSED_ODB); \
 	else \
 		echo "eco-close: the repair needs new cells or wires, which this target does not route"; exit 1; \
 	fi
@@ -269,6 +290,19 @@ $(ECO_STEPS)/final-$(ECO_FINAL_KEY): $(ECO_STEPS)/close-$(ECO_CLOSE_KEY)
 	@test -s $(FULL_SCALE_RESULTS)/6_final.gds || { echo "eco-final: no GDS written"; exit 1; }
 	@sha1sum $(FULL_SCALE_RESULTS)/6_final.odb | sed 's/^/eco-final: /'
 	@touch $@
+
+# The README's picture of release 1.1: macros, cells by unit with the ECO's cells in a colour of their own, and the
+# clock spine, drawn from the final database
+ECO_IMAGE := build/eco/heron_cec.png
+
+.PHONY: eco-image
+
+eco-image: $(ECO_STEPS)/final-$(ECO_FINAL_KEY)
+	HERON_ODB=$(FULL_SCALE_ODB) HERON_IMAGE=$(ECO_IMAGE) HERON_SPINE=1 HERON_RESOLUTION=0.36 HERON_ECO_PREFIX=eco_ \
+		QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/scripts/layout_image.tcl > build/eco/image.log 2>&1 \
+		|| { tail -20 build/eco/image.log; exit 1; }
+	@test -s $(ECO_IMAGE) || { echo "eco-image: no picture written"; exit 1; }
+	@grep "^image:" build/eco/image.log
 
 # A listed miss: a register reset at offset 0 of a sequence-store write rewrites sequence word 0, in release 1.0.2's
 # RTL and in 1.1's, where the interface keeps the store's contents. The check stays out of tb.patch until the RTL

@@ -6,7 +6,7 @@
 # (route_copy.py). FIRST, when given, resumes at that round from the nets that OUT_DIR/also.txt lists.
 #
 # Usage: route_rounds.sh START_ODB PLACED_ODB OUT_DIR THREADS ROUNDS SHORT LONG [FIRST], with HERON_ECO_LEFS and
-# HERON_ECO_SPINE_DRIVERS set, and HERON_ECO_ALSO optional
+# HERON_ECO_SPINE_DRIVERS set, and HERON_ECO_ALSO and HERON_ECO_WINDOW_ARGS (more route_window.py options) optional
 set -euo pipefail
 start=$1 placed=$2 out=$3 threads=$4 rounds=$5 short=$6 long=$7 first=${8:-1}
 here=$(cd "$(dirname "$0")" && pwd)
@@ -28,7 +28,7 @@ for round in $(seq "$first" "$rounds"); do
   rm -rf "$dir" && mkdir -p "$dir"
   openroad -no_init -threads 1 -python -exit "$here/route_window.py" --start "$start" --placed "$placed" \
     --out "$dir/scratch.def" --nets "$dir/nets.txt" --also "$out/also.txt" \
-    --spine-drivers "$HERON_ECO_SPINE_DRIVERS" > "$dir/window.log" 2>&1 \
+    --spine-drivers "$HERON_ECO_SPINE_DRIVERS" ${HERON_ECO_WINDOW_ARGS:-} > "$dir/window.log" 2>&1 \
     || { tail -5 "$dir/window.log"; exit 1; }
   grep "^route window:" "$dir/window.log" | sed "s/^/round $round: /"
   if /usr/bin/time -v -o "$dir/route.time" env HERON_ECO_SCRATCH="$dir/scratch.def" \

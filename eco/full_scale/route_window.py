@@ -18,8 +18,11 @@ be routed:
 eco/full_scale/route.tcl routes the scratch design, and route_copy.py copies the changed nets' new wires into
 the placed database, which never passes through the router.
 
+With --only-listed, the nets that --also lists are the only ones routed, with every other wire held: a second
+pass on an already routed database, for the few nets that a check of the result named.
+
 Run with: openroad -no_init -python -exit eco/full_scale/route_window.py --start START --placed PLACED
-    --out SCRATCH --nets NETS [--margin UM] [--halo UM]
+    --out SCRATCH --nets NETS [--margin UM] [--halo UM] [--also FILE [--only-listed]]
 """
 import argparse
 import fnmatch
@@ -122,6 +125,8 @@ def main():
     parser.add_argument("--spine-drivers", default="", help="patterns of the clock spine's buffers, whose nets stay held")
     parser.add_argument("--crossing-levels", default="2", help="highest routing level on which a held wire may not "
                         "cross a new cell")
+    parser.add_argument("--only-listed", action="store_true",
+                        help="route the nets that --also lists and no other: a second pass on a routed database")
     parser.add_argument("--crossing-margin", type=float, default=0.04,
                         help="um around a new cell that a held wire may not enter either, for the end-of-line keep-out "
                         "(0.025 um) and corner spacing (0.02 um) of M2")
@@ -135,7 +140,9 @@ def main():
 
     # Nets whose pins changed, and nets of the start database that are gone
     changed = []
-    for net in block.getNets():
+    if args.only_listed and not args.also:
+        fail("--only-listed needs --also")
+    for net in [] if args.only_listed else block.getNets():
         if is_supply(net):
             continue
         old = start.findNet(net.getName())
@@ -145,7 +152,7 @@ def main():
     gone = [net.getName() for net in start.getNets() if net.getName() not in placed_names]
     if gone:
         fail(f"{len(gone)} nets of the start database are gone, such as {gone[:5]}")
-    if not changed:
+    if not changed and not args.only_listed:
         fail("no net changed")
     # Held wires that cross a new cell or come within the margin of it. The start's router used the free tracks
     # over fill, and a new cell's pins and obstructions now sit under them; the detailed router does not flag a
@@ -155,7 +162,7 @@ def main():
     bin_size = 5 * dbu
     new_boxes = {}
     reach = int(args.crossing_margin * dbu)
-    for inst in block.getInsts():
+    for inst in [] if args.only_listed else block.getInsts():
         if start.findInst(inst.getName()) is None and inst.getMaster().getType() != "CORE_SPACER":
             box = rect_of(inst.getBBox())
             box = odb.Rect(box.xMin() - reach, box.yMin() - reach, box.xMax() + reach, box.yMax() + reach)
@@ -164,7 +171,7 @@ def main():
                     new_boxes.setdefault((bx, by), []).append(box)
     known = {net.getName() for net in changed}
     crossing = []
-    for net in block.getNets():
+    for net in [] if args.only_listed else block.getNets():
         wire = net.getWire()
         if is_supply(net) or net.getName() in known or wire is None or net.getBTerms() \
                 or on_spine(net, args.spine_drivers.split()):
@@ -211,6 +218,8 @@ def main():
             added += 1
         print(f"route window: {added} more nets that an earlier round's markers named; {len(kept)} such nets stay "
               f"held (supply, port or clock spine): {' '.join(kept)}")
+    if not changed:
+        fail("no net to route")
     for net in changed:
         if net.isSpecial():
             fail(f"changed net {net.getName()} is special")

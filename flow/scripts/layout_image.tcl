@@ -36,6 +36,11 @@ proc heron_draw { path } {
     puts "image: highlight group $group, $units"
     incr group
   }
+  # An ECO's own cells, when their prefix is given, in the last group
+  if { [info exists ::env(HERON_ECO_PREFIX)] } {
+    select -type Inst -name "$::env(HERON_ECO_PREFIX)*" -highlight 7
+    puts "image: highlight group 7, $::env(HERON_ECO_PREFIX)*"
+  }
   gui::fit
   save_image -resolution [expr { [info exists ::env(HERON_RESOLUTION)] ? $::env(HERON_RESOLUTION) : 0.25 }] $path
 }

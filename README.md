@@ -146,7 +146,7 @@ and runs the four-state simulation with its failing copy.
 | `make views-commit` | copy the LEF and Liberty views, with their headers, into `views/` |
 | `make final-checks` | the floorplan, clock-tree, central-network, scan, four-state, start-release bench, views and clock-spine checks on release 1.1's final database, each with its self-test |
 | `make check-spine` | the trunk, feed and tap nets of the clock on M6 and M7 in the final database, with `make check-spine-selftest` |
-| `make -f eco/full_scale/eco.mk TARGET` | release 1.1's ECO steps, each keyed on its inputs' content: `eco-sources` (patched RTL and bench in `build/eco/src`), `eco-design`, `eco-resynth`, `eco-synth`, `eco-hookup-proof`, `eco-points`, `eco-netlist`, `eco-place`, `eco-route`, `eco-close`, `eco-final`, `eco-known-miss` |
+| `make -f eco/full_scale/eco.mk TARGET` | release 1.1's ECO steps, each keyed on its inputs' content: `eco-sources` (patched RTL and bench in `build/eco/src`), `eco-design`, `eco-resynth`, `eco-synth`, `eco-hookup-proof`, `eco-points`, `eco-netlist`, `eco-place`, `eco-route`, `eco-route-fix` (a second pass for the nets that `route_fix.txt` lists), `eco-close`, `eco-final`, `eco-image` (the picture of release 1.1), `eco-known-miss` |
 | `make -C flow summary-image` | the README's picture, from the ECO stage's final database |
 | `flow/scripts/repeat_place_matrix.sh` | the first placement step under eleven start conditions, each in an empty folder (`flow/scripts/repeat_place.sh` runs one) |
 | `make -C flow stage-hashes` | the sha1 of each stage database, to compare two builds; each stage also writes its host to `build/flow/host.log` |

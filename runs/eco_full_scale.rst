@@ -4,7 +4,8 @@ FULL_SCALE ECO on release 1.0.2
 Release 1.1 adds the ``FULL_SCALE`` register as an ECO on release 1.0.2's signed-off database (the flow's ECO
 stage output, sha1 ``a88a2e1439099e1cb3b9``). Every step is a target of ``eco/full_scale/eco.mk``, run here in
 ``/work/main`` with the build folder on ``/var/cache`` and 8 threads. This record covers placement, the route and
-what came after it, for the first build (``37b404e`` to ``d7c2276``) and the second (``a7577e9``, ``8441d0c``).
+what came after it, for the first build (``37b404e`` to ``d7c2276``), the second (``a7577e9``, ``8441d0c``) and
+the third with the route's second pass (``c703672`` to ``6b5e066``).
 
 Netlist change and placement
 ----------------------------
@@ -281,6 +282,35 @@ Sign-off, 25 groups passed:
      - not run with ``--record``
    * - Verdict
      - SIGNOFF FAIL: equiv, drc, lvs (rows to remove) and record; open: routing, rebuilt
+
+Third build and the route's second pass
+---------------------------------------
+
+At ``c703672`` the three held nets that the second build's check named were routed again from the first round
+(``route_also.txt``). The round routed 1,286 nets clean (18 min 39 s, 16.0 GB at 8 threads). Sign-off's
+``routing`` on that final database (sha1 ``1eaf519f75e5``; ``signoff run signoff/heron_cec_eco.toml --only
+routing,lvs,drc --out build/signoff/eco_layout``) found none of the six errors again, and one new one elsewhere:
+corner spacing on M3 between the held ``_007652_`` and the routed ``eco_net__332_`` at (255.051, 86.867) um.
+``lvs`` and ``drc`` passed. Routing every changed net again moves their wires, so each such build can leave new
+errors of the kinds that the router does not check against held wires.
+
+``eco-route-fix`` (``dc344d7``) therefore routes a second pass on the routed database: only the nets that
+``eco/full_scale/route_fix.txt`` lists, here ``_007652_`` and ``eco_net__332_``, with every other wire held,
+those of the first pass included (``route_window.py --only-listed``)::
+
+    route window: 2 nets to route, 1 of them new
+    route window: (234.5, 75.9) to (266.6, 98.6) um, 32.1 x 22.7 um of a 280.2 x 234.4 um die
+    round 1: eco route: detailed route took 19 s
+    round 1: eco route: 0 DRC markers, 0 changed nets without wires
+    round 1: eco route: Maximum resident set size (kbytes): 2282112
+    route copy: 2 nets copied, 64 shapes, 0 block vias copied
+
+The first pass was not run again when ``--only-listed`` was added to ``route_window.py`` and
+``HERON_ECO_WINDOW_ARGS`` to ``route_rounds.sh``: neither change touches the first pass, and its step stamp was
+carried to the new key. A build from a clean checkout runs the first pass again. Closure then swapped the same
+new flop to RVT (before: SS setup +5.06 ps, FF hold +1.70 ps; after: +5.06 and +6.42 ps, the stage's
+extraction). The final database's sha1 begins ``307abef7907971fd286c``; ``make views`` wrote the 1.1 views from
+it and ``make views-commit`` committed them (``6b5e066``).
 
 What is next
 ------------

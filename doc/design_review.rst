@@ -283,7 +283,14 @@ The plan for the full-scale counts (Release 1.1 in the specification) was read a
 interface and the start release's RTL and netlist by a reviewer who had no part in it. A short simulation of the
 start RTL measured the pipeline offsets, and a trace of the start netlist read the register names, the engine's
 encoding and the clock leaves' sink counts. The table keeps each failing case with its fix. The cases are tests of
-the release 1.1 bench and ECO sign-off, which had not run when this table was written.
+the release 1.1 bench and ECO sign-off, which had not run when this table was written; at ``6b5e066`` the bench,
+``make final-checks`` and the ECO sign-off (``equiv``, ``rtl``, ``frozen``, ``slack`` among its groups) passed.
+
+One more fault of the plan was found by sign-off's ``equiv`` on the first build, not by the review: the plan took
+the engine as idle when ``engine[0]`` is set. Synthesis recoded the engine one-hot and lets the sequence bit
+(``engine[2]``) win when both are set, so in that unreachable state the hook-up's response registers differed from
+the resynthesis'. The hook-up now takes idle as ``engine[0]`` without ``engine[2]``; ``equiv`` passes
+(``runs/eco_full_scale.rst``, second build).
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +344,7 @@ the release 1.1 bench and ECO sign-off, which had not run when this table was wr
      - major
      - Each new flop goes between two flops that follow each other in the chain, its ``SE`` on the nearest
        ``scan_en`` net, and the ECO prints the new lengths for the scan simulation.
-     - ``make scan-sim`` on the ECO database; ECO sign-off ``scan``
+     - the scan shift simulation on the ECO database (``make final-checks``)
    * - E-7
      - If the patch resets the flag registers and the ECO does not, their next states differ in the first reset
        cycle while ``bin_valid`` is still high, and the register-by-register proof fails.

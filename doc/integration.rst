@@ -24,10 +24,11 @@ Release 1.1 is an ECO on release 1.0.2's layout (see the release notes). For the
   views and rebalance the clocks to their insertion arcs.
 - ``FULL_SCALE`` (0x034) is a new read-only register, and ``ID`` reads 0x4845_0002. Firmware that probed 0x034
   for DECERR will now read OKAY.
-- Scan chains 3 to 6 are longer (1,070, 1,057, 1,062 and 1,058 flops); the other chains are unchanged.
+- Scan chains 3 to 6 are longer (1,073, 1,058, 1,060 and 1,056 flops); the other chains are unchanged.
 
-Release 1.1 is not signed off yet (see the release notes), so the committed views and the figures below are
-release 1.0.2's.
+The committed views are release 1.1's, from the ECO build at ``6b5e066``, which ended in SIGNOFF PASS; the release
+itself (a clean-checkout rebuild and ``signoff run --release``) is not made yet. The figures below are release
+1.0.2's unless a row says otherwise; release 1.0.2's views are at ``66d70f4``.
 
 Views
 -----

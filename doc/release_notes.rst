@@ -8,23 +8,51 @@ Release 1.1 adds the read-only register ``FULL_SCALE`` at 0x034 and reads ``ID``
 counts in the interface). It is a functional ECO on release 1.0.2's signed-off routed database, built by
 ``eco/full_scale/eco.mk``: the RTL and bench changes are patches applied to a copy, the new logic is synthesized
 alone with the release's settings and imported at the response registers' D pins, placed with no start cell moved,
-routed in a window with every other wire held, and repaired by threshold-voltage swaps. The run is recorded in
-``eco_full_scale.rst`` in the run records. It is not released. Its first whole build, at ``37b404e`` to
-``d7c2276``, passed the project's checks, but its sign-off failed on LVS, routing and DRC around the ECO (27
-shorts and spacing errors: held nets' patch rectangles were left out of the routing window, held start wires ran
-over the new cells, and the router did not check every rule against held wires; the first two are fixed in the
-script but not routed again), on ``equiv`` for the 36 rewired response registers (cause not found), and on two
-unused exception patterns of ``frozen``. The committed views
-remain release 1.0.2's.
+routed in a window with every other wire held (and a second pass for the few nets that sign-off's routing check
+named), and repaired by threshold-voltage swaps. The runs are recorded in ``eco_full_scale.rst`` in the run
+records.
+
+The build at ``6b5e066`` ended in SIGNOFF PASS with its own configuration (``signoff/heron_cec_eco.toml``, 30
+groups, recorded at ``c2d56b7``), and the project's checks passed on its database. The release is not made yet:
+``make signoff`` from a clean checkout, which rebuilds release 1.0.2 and the ECO, and ``signoff run --release``
+have not been run. Figures from the build at ``6b5e066``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 build
+     - Release 1.0.2
+   * - Setup slack (func, SS)
+     - +13.3 ps
+     - +14.1 ps
+   * - Hold slack (FF)
+     - +6.4 ps
+     - +6.4 ps
+   * - Clock insertion and skew, SS and FF
+     - 318.5 and 53.3 ps, 218.7 and 38.7 ps
+     - 318.5 and 53.3 ps, 218.6 and 38.7 ps
+   * - Placed cells, utilization, SLVT
+     - 93,951, 46.5%, 10.8%
+     - 93,536, 46.4%, 10.7%
+   * - Workload power at TT
+     - 105.63 mW
+     - 105.52 mW
+   * - Cells added, moved, removed by the ECO
+     - 415 (390 of logic, 25 hold buffers), 0, 0
+     - 
+   * - Mutants (all, control), coverage
+     - 28 of 30, 18 of 20; 92.8% lines and branches
+     - 28 of 30, 18 of 20; 92.7%
 
 What changes for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- No port, pin, outline or power-grid change; the first build's LEF differed from 1.0.2's only in its header.
-- The timing views are written again from the ECO's database.
+- No port, pin, outline or power-grid change; the LEF differs from 1.0.2's only in its header.
+- The timing views are written again from the ECO's database and committed in ``views/``.
 - The register map gains ``FULL_SCALE`` (read-only, core domain) and ``ID`` reads 0x4845_0002. A write to 0x034 is
   answered OKAY and ignored, where 1.0.2 answered DECERR.
-- Scan chains 3 to 6 are 17, 4, 9 and 5 flops longer (1,070, 1,057, 1,062 and 1,058 flops).
+- Scan chains 3 to 6 are 20, 5, 7 and 3 flops longer (1,073, 1,058, 1,060 and 1,056 flops).
 
 Known problem
 ~~~~~~~~~~~~~

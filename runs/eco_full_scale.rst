@@ -4,8 +4,9 @@ FULL_SCALE ECO on release 1.0.2
 Release 1.1 adds the ``FULL_SCALE`` register as an ECO on release 1.0.2's signed-off database (the flow's ECO
 stage output, sha1 ``a88a2e1439099e1cb3b9``). Every step is a target of ``eco/full_scale/eco.mk``, run here in
 ``/work/main`` with the build folder on ``/var/cache`` and 8 threads. This record covers placement, the route and
-what came after it, for the first build (``37b404e`` to ``d7c2276``), the second (``a7577e9``, ``8441d0c``) and
-the third with the route's second pass (``c703672`` to ``6b5e066``).
+what came after it, for the first build (``37b404e`` to ``d7c2276``; the sections from "Netlist change and
+placement" to "First build's sign-off"), the second (``a7577e9``, ``8441d0c``) and the third with the route's
+second pass (``c703672`` to ``6b5e066``), which ended in SIGNOFF PASS.
 
 Netlist change and placement
 ----------------------------
@@ -168,8 +169,8 @@ checks on it, each run on its own:
        the expected differences (``ID`` in each test, the read and write of 0x034 in ``registers``), 29.7 s of
        simulation
 
-Sign-off
---------
+First build's sign-off
+----------------------
 
 ``signoff run signoff/heron_cec_eco.toml -j 8 --record`` at ``d7c2276`` (after a first run at ``37b404e`` that
 failed every layout group, because the configuration named a folder that ``eco-final`` never wrote):
@@ -312,12 +313,50 @@ new flop to RVT (before: SS setup +5.06 ps, FF hold +1.70 ps; after: +5.06 and +
 extraction). The final database's sha1 begins ``307abef7907971fd286c``; ``make views`` wrote the 1.1 views from
 it and ``make views-commit`` committed them (``6b5e066``).
 
+Recorded sign-off
+-----------------
+
+``signoff run signoff/heron_cec_eco.toml -j 8 --record`` at ``6b5e066`` (the record committed at ``c2d56b7``),
+with ``signoff/pending`` empty and the 1.1 views committed: SIGNOFF PASS, 30 groups passed (antenna, levels and
+faults not applicable; the record written).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - ``slack``
+     - setup: func +13.3 ps at SS, +149.8 at TT, +224.8 at FF; shift +217.0 at SS. Hold: func +15.9 ps at SS,
+       +15.0 at TT, +6.4 at FF; shift +6.4 at FF
+   * - ``electrical``
+     - no pin over 320 ps; worst 300.6 ps at SS (``_101495_/A``, a start cell)
+   * - ``routing``, ``lvs``, ``drc``
+     - 0 violations over 644,073 um; LVS clean (the SRAMs as LEF black boxes); 0 markers beyond a stock block's in
+       140 of 696 windows
+   * - ``equiv``, ``rtl``, ``gatesim``
+     - the final netlist equals the patched resynthesis and the patched RTL; every bench run on it passed
+   * - ``frozen``, ``goals``
+     - ports, pins, pin order, outline, placement and clock tree kept (the 35 new flops under the tree's
+       exception); ``cells_added`` 415 of at most 900, ``cells_moved`` 0, ``cells_removed`` 0; 1,246 nets routed
+       again
+   * - ``power``, ``ir``
+     - 105.63 mW on the workload at TT; 0.79% drop
+   * - ``mutants``, ``coverage``
+     - 28 of 30 and 18 of 20 caught; 92.8% of lines and branches
+   * - ``rebuilt``
+     - the committed views equal the build's
+
+``make final-checks`` on the same database, at ``6b5e066``: all passed (figures in the second build's section
+above, unchanged: utilization 46.5%, SLVT 10.8%, clock tree SS 318.5 and 53.3 ps, FF 218.7 and 38.7 ps, central
+network +69.5 ps, spine 97.9% on M6 and M7, scan chains 3 to 6 at 1,073, 1,058, 1,060 and 1,056 flops, four-state,
+views, and release 1.0.2's bench with only the expected differences).
+
 What is next
 ------------
 
-- The three held nets are in ``route_also.txt`` and are routed again from the first round; whether their new wires
-  meet held ones cleanly is known only from the next check.
-- A clean ``routing``, then ``signoff run --record``, ``make views-commit``, and release 1.1 from a clean checkout.
+- Release 1.1: ``make signoff`` from a clean checkout, which rebuilds release 1.0.2, the ECO and its views and signs
+  off both configurations, then ``signoff run --release``. The clean build runs the route's first pass again; if it
+  routes differently, the second pass's list may need other nets.
 
 First build's next steps, as written then:
 

@@ -338,3 +338,26 @@ has a record in this folder.
      - 0 router markers; 6 in sign-off's ``routing``; 0 LVS shorts
      - 46.5% utilization
      - ``eco_full_scale.rst``
+   * - Release 1.1 ECO, third build: ``route_also.txt``'s three nets routed again; ``signoff run --only
+       routing,lvs,drc --out build/signoff/eco_layout``
+     - ``c703672``
+     - window route of 1,286 nets in one round (18.7 min, 16.0 GB); ``lvs`` and ``drc`` pass, ``routing`` 1 corner
+       spacing error on M3 between a held and a routed net, elsewhere
+     - +5.06 (the stage's extraction)
+     - 0
+     - +6.42 (FF, the stage's extraction)
+     - 0 in the window
+     - 0 router markers; 1 in sign-off's ``routing``
+     - 46.5% utilization
+     - ``eco_full_scale.rst``
+   * - Release 1.1 ECO with the route's second pass: ``eco-route-fix``, ``make final-checks``, ``signoff run
+       signoff/heron_cec_eco.toml -j 8 --record``
+     - ``6b5e066`` (record at ``c2d56b7``)
+     - 2 nets routed again in a 32 x 23 um window (20 s); final checks all pass; SIGNOFF PASS, 30 groups
+     - +13.3 (sign-off)
+     - 0
+     - +6.4 (FF, sign-off)
+     - 0 on M2 to M7
+     - 0 router markers, 0 beyond a stock block's, LVS clean
+     - 93,951 cells (46.5%)
+     - ``eco_full_scale.rst``

@@ -7,48 +7,57 @@ streams the windows in block floating point (7-bit I/Q with a shared exponent) t
 tracker moves each user's window to the power peak of the previous symbol. The block, `heron_cec`, is hardened flat
 in ASAP7 at 1.125 GHz (889 ps, SS, 0.63 V, 100 C) with ten SRAM macros.
 
-![Layout of release 1.0.2: macros, cells by unit and the clock spine on M6 and M7](runs/heron_cec.png)
+![Layout of release 1.1: macros, cells by unit, the ECO's cells in blue, and the clock spine on M6 and M7](runs/heron_cec_1_1.png)
 
-The picture shows the ECO stage's final database of release 1.0.2, drawn by `make -C flow summary-image`: the ten
-SRAM macros, the cells coloured by unit and the clock spine's wires on M6 and M7. `runs/heron_cec_routed.png` shows
-every signal wire at full size.
+The picture shows release 1.1's final database (sha1 `307abef79079`), drawn by `make -f eco/full_scale/eco.mk
+eco-image`: the ten SRAM macros, the cells coloured by unit, the `FULL_SCALE` ECO's cells in blue (beside the
+descrambler, left of centre, and beside the register block, right of the sequence macros) and the clock spine's
+wires on M6 and M7. `runs/heron_cec.png` is release 1.0.2's, and `runs/heron_cec_routed.png` shows its every
+signal wire at full size.
 
 ## Targets
 
-Release 1.0.2 is signed off at `66d70f4`. Every figure below comes from `make signoff NUM_CORES=8` in a clean
-checkout of `627cafa`, which commits its views and ended in SIGNOFF PASS. A build of the flow at `9b18261`,
-started from another folder and another way, gave the same databases and views and also ended in SIGNOFF PASS
-(`runs/rebuild_1_0_2.rst`). Earlier releases' figures are in `doc/release_notes.rst`.
+Release 1.1 adds the read-only register `FULL_SCALE` (0x034) and reads `ID` as 0x4845_0002, as a functional ECO
+on release 1.0.2's signed-off routed database (`eco/full_scale/`, `runs/eco_full_scale.rst`). Every figure below
+comes from the build at `6b5e066`: `signoff run signoff/heron_cec_eco.toml -j 8 --record`, which ended in
+SIGNOFF PASS (recorded at `c2d56b7`), and `make final-checks` on the same database. Release 1.0.2's figures, and
+earlier releases', are in `doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Symbol cycles (full band, 35 segments) | at most 35,840 | 35,840 | `signoff run`, bench | `627cafa` |
-| Latency, first grid read to last tap-buffer write | at most 64, fixed | 57, spread 0 | `signoff run`, bench | `627cafa` |
-| Setup slack, extracted, 5% OCV, modes func and shift | 0 | func +14.1 ps at SS, +149.0 at TT, +225.7 at FF; shift +213.0 ps at SS | `signoff run` | `627cafa` |
-| Hold slack, extracted, 5% OCV, modes func and shift | 0 | +6.4 ps at FF, +15.2 at TT, +18.3 at SS (func); +6.4 ps at FF (shift) | `signoff run` | `627cafa` |
-| Slew | 320 ps | none over; worst 300.6 ps at SS | `signoff run` | `627cafa` |
-| Clock insertion, skew over every register and macro clock pin, at the corner's own delays | 350 ps, 80 ps; insertion margin at least the 20.6 ps spread seen between builds | SS 318.5 and 53.3 ps (31.5 ps below the limit; derated latest 334.4 ps), FF 218.6 and 38.7 ps | `make final-checks` | `627cafa` |
-| Clock spine: trunk, feed and tap nets on M6 and M7, with the spacing rule | jogs below M6 at most 5 um and 10% of a net; every net with the rule | 97.9% of 4,222 um on M6 and M7; 10.3 um of jogs, longest 1.2 um; 45 of 45 nets with the rule | `make final-checks` (`check-spine`) | `627cafa` |
-| Utilization (cells, taps, macros over the core) | 47% | 46.4%, 275.8 x 230.0 um core | `make final-checks` | `627cafa` |
-| SLVT share of cells | at most 25% | 10.7% | `make final-checks` | `627cafa` |
-| Placed cells | about 95,000 | 93,536 | `signoff run` | `627cafa` |
-| Routing, M2 to M7 | no open, short or marker | 0 opens, 0 shorts, 0 violations; 639,770 um | `signoff run` | `627cafa` |
-| DRC | nothing beyond a stock block's markers | 0 (140 of 696 windows) | `signoff run` | `627cafa` |
-| Static IR drop | 3% per rail | 0.66% VDD, 0.78% VSS | `signoff run` | `627cafa` |
-| Power on the workload at TT | | 105.52 mW (51.1 mW SRAMs, 13.9 mW clock) | `signoff run` | `627cafa` |
-| Central network: setup slack, overflow, exceptions | positive, zero, none | +69.8 ps extracted, 0, none | `make final-checks` | `627cafa` |
-| Hand-off views against the final database | within 1% or 1 ps | setup and hold 0.00 ps, clock to output within 0.91 ps at SS, TT and FF | `make final-checks` | `627cafa` |
-| Views equal to a rebuild (`rebuilt`) | equal, Liberty within 1% | 4 of 4 views | `signoff run` | `627cafa` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run` | `627cafa` |
-| Coverage (lines, branches) | 90% | 92.7%, 92.7% | `signoff run` | `627cafa` |
-| Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | SIGNOFF PASS: 29 groups passed; frozen, antenna, levels, faults and record not applicable | `signoff run --record` in `make signoff` | `627cafa` |
+| Symbol cycles (full band, 35 segments) | at most 35,840 | 35,840 | `signoff run`, bench | `6b5e066` |
+| Latency, first grid read to last tap-buffer write | at most 64, fixed | 57, spread 0 | `signoff run`, bench | `6b5e066` |
+| Setup slack, extracted, 5% OCV, modes func and shift | 0 | func +13.3 ps at SS, +149.8 at TT, +224.8 at FF; shift +217.0 ps at SS | `signoff run` | `6b5e066` |
+| Hold slack, extracted, 5% OCV, modes func and shift | 0 | +6.4 ps at FF, +15.0 at TT, +15.9 at SS (func); +6.4 ps at FF (shift) | `signoff run` | `6b5e066` |
+| Slew | 320 ps | none over; worst 300.6 ps at SS | `signoff run` | `6b5e066` |
+| Clock insertion, skew over every register and macro clock pin, at the corner's own delays | 350 ps, 80 ps; insertion margin at least the 20.6 ps spread seen between builds | SS 318.5 and 53.3 ps (31.5 ps below the limit), FF 218.7 and 38.7 ps | `make final-checks` | `6b5e066` |
+| Clock spine: trunk, feed and tap nets on M6 and M7, with the spacing rule | jogs below M6 at most 5 um and 10% of a net; every net with the rule | 97.9% of 4,222 um on M6 and M7; 10.3 um of jogs, longest 1.2 um; 45 of 45 nets with the rule | `make final-checks` (`check-spine`) | `6b5e066` |
+| Utilization (cells, taps, macros over the core) | 47% | 46.5%, 275.8 x 230.0 um core | `make final-checks` | `6b5e066` |
+| SLVT share of cells | at most 25% | 10.8% | `make final-checks` | `6b5e066` |
+| Placed cells | about 95,000 | 93,951 | `signoff run` | `6b5e066` |
+| ECO: cells added, moved, removed | at most 900, 0, 0 | 415, 0, 0 (390 cells of logic, 25 hold buffers); 1,246 nets routed again | `signoff run` (`goals`, `frozen`) | `6b5e066` |
+| Routing, M2 to M7 | no open, short or marker | 0 violations; 644,073 um | `signoff run` | `6b5e066` |
+| DRC | nothing beyond a stock block's markers | 0 (140 of 696 windows) | `signoff run` | `6b5e066` |
+| LVS, equivalence with the patched resynthesis and with the patched RTL | pass | pass | `signoff run` (`lvs`, `equiv`, `rtl`) | `6b5e066` |
+| Static IR drop | 3% per rail | 0.79% worst rail | `signoff run` | `6b5e066` |
+| Power on the workload at TT | | 105.63 mW (51.1 mW SRAMs, 13.9 mW clock) | `signoff run` | `6b5e066` |
+| Central network: setup slack, overflow, exceptions | positive, zero, none | +69.5 ps extracted, 0, none | `make final-checks` | `6b5e066` |
+| Hand-off views against the final database | within 1% or 1 ps | setup and hold 0.00 ps, clock to output within 0.91 ps at SS, TT and FF | `make final-checks` | `6b5e066` |
+| Committed views equal to the build's (`rebuilt`) | equal, Liberty within 1% | 4 of 4 views | `signoff run` | `6b5e066` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run` | `6b5e066` |
+| Coverage (lines, branches) | 90% | 92.8%, 92.8% | `signoff run` | `6b5e066` |
+| Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | SIGNOFF PASS: 30 groups passed; antenna, levels and faults not applicable, record written | `signoff run --record` | `6b5e066` |
 
 ## Signed off
 
-- Release 1.0.2, commit `66d70f4`: `make signoff` and `signoff run --release` in clean checkouts ended in SIGNOFF
-  PASS (`runs/release_1_0_2.rst`). Releases 1.0 (`b7ee22a`) and 1.0.1 (`3bbc71f`) are recorded in
-  `runs/closing_pass.rst` and `runs/release_1_0_1.rst`.
-- The committed views in `views/` are 1.0.2's. Their header names the sha1 of the database they were written from.
+- Release 1.1's ECO build: SIGNOFF PASS at `6b5e066` in the working build folder, with `make final-checks`
+  passing on the same database (`runs/eco_full_scale.rst`). Release 1.1 itself is not made yet: `make signoff`
+  from a clean checkout (which rebuilds release 1.0.2 and the ECO) and `signoff run --release` have not been run.
+- Release 1.0.2, commit `66d70f4`, is the last release: `make signoff` and `signoff run --release` in clean
+  checkouts ended in SIGNOFF PASS (`runs/release_1_0_2.rst`). Releases 1.0 (`b7ee22a`) and 1.0.1 (`3bbc71f`) are
+  recorded in `runs/closing_pass.rst` and `runs/release_1_0_1.rst`.
+- The committed views in `views/` are 1.1's (`6b5e066`); their header names the sha1 of the database they were
+  written from. Release 1.0.2's are at `66d70f4`.
 
 ## How far a rebuild repeats
 
@@ -66,20 +75,21 @@ started from another folder and another way, gave the same databases and views a
 
 ## Status
 
-RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pending` holds release 1.1's open sign-off items; release 1.0.2 has none.
+RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pending` is empty: neither
+configuration has an open sign-off item.
 
 - Closed: everything that release 1.0.2 signs off, and the cause of the rebuilds that parted from the release
   (`runs/rebuild_1_0_2.rst`).
-- Open: release 1.1, the `FULL_SCALE` register as an ECO on release 1.0.2's routed database
-  (`eco/full_scale/`, `runs/eco_full_scale.rst`). Its second build, at `a7577e9` and `8441d0c`, placed 390 new
-  cells and 25 hold buffers with no start cell moved, routed 1,283 nets in one window round (20.8 min, 16.0 GB at 8
-  threads, against 1.4 to 1.9 h and 40 GB for a whole-die route), closed with one threshold-voltage swap, and
-  passed every project check on the final database. Its sign-off (`signoff run signoff/heron_cec_eco.toml`,
-  without `--record`) passed 25 groups, `equiv`, `lvs` and `drc` among them once their pending rows were removed
-  (setup +13.6 ps, hold +6.4 ps, 415 cells added, 0 moved). `routing` still found 6 corner-spacing and end-of-line
-  errors between routed and held wires, which the router does not check against held wires; the three held nets
-  are routed again in the next build (`eco/full_scale/route_also.txt`). The committed views stay 1.0.2's until
-  1.1 passes.
+- Closed in the build, not yet released: release 1.1's ECO (`eco/full_scale/`, `runs/eco_full_scale.rst`). The
+  build at `6b5e066` placed 390 new cells and 25 hold buffers with no start cell moved, routed 1,286 nets in one
+  window round (18.7 min, 16.0 GB at 8 threads, against 1.4 to 1.9 h and 40 GB for a whole-die route) and 2 more
+  in a second pass (20 s), closed with one threshold-voltage swap, passed every project check and ended in SIGNOFF
+  PASS. Three builds were needed: the first failed LVS, routing, DRC and `equiv` (held patches left out of the
+  window, held wires over new cells, and a hook-up that differed from the resynthesis in an unreachable engine
+  state); the second and third left 6 and then 1 corner-spacing or end-of-line error between a routed and a held
+  wire, which the router does not check.
+- Open: release 1.1 itself: `make signoff` from a clean checkout, which rebuilds release 1.0.2 and the ECO and
+  signs off both, and `signoff run --release` on the ECO configuration.
 - Open: a register reset at offset 0 of a sequence-store write rewrites sequence word 0, in release 1.0.2's RTL and
   1.1's, where the interface keeps the store's contents. `eco/full_scale/tb_word0_check.patch` holds the check,
   and `make -f eco/full_scale/eco.mk eco-known-miss`, which passes only while the check fails, showed it failing
@@ -113,7 +123,9 @@ RTL and outline are frozen (`doc/specification.rst`, RTL freeze). `signoff/pendi
   whole die, which it has not finished (`runs/eco_incremental.rst`). Release 1.1's window route
   (`eco/full_scale/route_window.py`) routes added cells with every other wire held. The detailed router does not
   check corner spacing or end-of-line rules between its wires and held ones, so a clean window route can still
-  leave such errors, which only sign-off's `routing` finds (6 in the second build).
+  leave such errors, which only sign-off's `routing` finds (6 in the second build, 1 in the third). They are
+  routed again by a second pass (`eco/full_scale/route_fix.txt`) named from that check, so a new build whose first
+  pass routes differently could need another entry.
 - Hold at FF is +6.4 ps, on grid SRAM 3's write data.
 - The detailed router takes the spine's guides as a cost, not a bound. A build could leave a spine net on M4 or M5,
   and `make check-spine` would then fail it.

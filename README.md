@@ -94,10 +94,9 @@ configuration has an open sign-off item.
   1.1's, where the interface keeps the store's contents. `eco/full_scale/tb_word0_check.patch` holds the check,
   and `make -f eco/full_scale/eco.mk eco-known-miss`, which passes only while the check fails, showed it failing
   in `test=reset` (`changed word 0: 42b696a55a000000, was 42b696a539caef7f`). The RTL is not fixed.
-- CI (`.ci/run`, `make -j 4 ci`), which now also runs release 1.1's lock, design and bench groups on the patched
-  RTL, passed at `8405f78` on a fresh clone with an empty HOME in 1,378 s (23.0 min), over the requirements' aim
-  of 20 minutes. It shared the machine with the ECO's final steps, so its time alone was not measured; at
-  `24ff3a5` it took 1,347 s alone.
+- CI (`.ci/run`, `make -j 4 ci`), which also runs release 1.1's lock, design and bench groups on the patched RTL,
+  passed at `c2d56b7` on a fresh clone with an empty HOME in 741 s (12.4 min) with nothing else running, within
+  the requirements' aim of 20 minutes. Runs that shared the machine took 1,378 s (`8405f78`).
 
 ## Known weaknesses
 

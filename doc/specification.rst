@@ -754,7 +754,12 @@ free tracks over fill. Every other wire is held. In a window around the changed 
 special net with its wires copied as special wires, which both routers keep, and the window is routed with the
 flow's layers and settings. The changed nets' new wires are then copied into the placed database. When a window
 route leaves markers, the held nets that they name are routed again with the changed nets in the next round, up to
-four rounds; the supplies, the nets on ports and the clock spine's nets stay held. The spine keeps its wires, rule
+four rounds; the supplies, the nets on ports and the clock spine's nets stay held. The detailed router checks shorts
+and spacing against held wires but not corner spacing or end-of-line rules, which sign-off's ``routing`` does.
+Held nets that such a check named are listed in ``eco/full_scale/route_also.txt`` and routed with the changed nets
+from the first round; nets that a check of the routed result named, on either side, are listed in
+``eco/full_scale/route_fix.txt`` and routed in a second pass on the routed database, with every other wire held,
+those of the first pass included. The spine keeps its wires, rule
 and layers, which ``make check-spine`` checks on the ECO's final database.
 
 What stays

@@ -209,12 +209,12 @@ leakage:
 
 # The project's own checks on the final database, each run to its end so that every miss shows
 FINAL_CHECKS := check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan \
-	check-final-four-state check-final-start-bench check-views check-spine
+	check-final-four-state check-final-four-state-netlist check-final-start-bench check-views check-spine
 FINAL_SELFTESTS := check-selftest check-clock-tree-selftest check-central-network-selftest four-state-selftest \
-	check-views-selftest check-spine-selftest
+	check-final-four-state-netlist-selftest check-views-selftest check-spine-selftest
 
 .PHONY: signoff final-checks check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan \
-	check-final-four-state check-final-start-bench
+	check-final-four-state check-final-four-state-netlist check-final-four-state-netlist-selftest check-final-start-bench
 
 check-final-floorplan: eco-final
 	$(OPENROAD) -python -exit $(FLOW)/scripts/check_floorplan.py \
@@ -238,6 +238,17 @@ check-final-start-bench: views
 # The four-state run on release 1.1's RTL, with its bench reading the new ID
 check-final-four-state: eco-sources
 	$(MAKE) four-state 'BENCH_RTL=$(ECO_RTL)' FOUR_STATE_TB=$(ECO_SRC)/tb/heron_four_state_tb.sv FOUR_STATE_BUILD=build/four_state_1_1
+
+# The four-state run on release 1.1's gate netlist, with the ports that are unknown there by design listed
+FOUR_STATE_NETLIST_ARGS = FSN_NETLIST=$(VIEWS)/heron_cec.v FSN_TB=$(ECO_SRC)/tb/heron_four_state_tb.sv \
+	FSN_OUT=build/four_state_netlist
+
+check-final-four-state-netlist: views eco-sources
+	$(MAKE) --no-print-directory -f eco/full_scale/four_state_netlist.mk four-state-netlist $(FOUR_STATE_NETLIST_ARGS)
+
+check-final-four-state-netlist-selftest: views eco-sources
+	$(MAKE) --no-print-directory -f eco/full_scale/four_state_netlist.mk four-state-netlist-selftest \
+		$(FOUR_STATE_NETLIST_ARGS)
 
 # The trunk, feed and tap nets on the clock layers, in the final database
 SPINE_ODB ?= $(FINAL_ODB)

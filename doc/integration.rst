@@ -25,6 +25,9 @@ Release 1.1 is an ECO on release 1.0.2's layout (see the release notes). For the
 - ``FULL_SCALE`` (0x034) is a new read-only register, and ``ID`` reads 0x4845_0002. Firmware that probed 0x034
   for DECERR will now read OKAY.
 - Scan chains 3 to 6 are longer (1,073, 1,058, 1,060 and 1,056 flops); the other chains are unchanged.
+- In a four-state gate-level simulation of the netlist, ``scan_out`` is unknown after reset in function mode: each
+  chain's last flop drives it, and scan flops have no reset. It carries meaning in shift mode only; the chip should
+  not read it, or let its unknown value spread, in function mode. Every other output is known after reset.
 
 The committed views are release 1.1's, from the ECO build at ``6b5e066``, which ended in SIGNOFF PASS; the release
 itself (a clean-checkout rebuild and ``signoff run --release``) is not made yet. The figures below are release

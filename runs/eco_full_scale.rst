@@ -351,6 +351,26 @@ above, unchanged: utilization 46.5%, SLVT 10.8%, clock tree SS 318.5 and 53.3 ps
 network +69.5 ps, spine 97.9% on M6 and M7, scan chains 3 to 6 at 1,073, 1,058, 1,060 and 1,056 flops, four-state,
 views, and release 1.0.2's bench with only the expected differences).
 
+Four-state run on the gate netlist
+----------------------------------
+
+``make check-final-four-state-netlist`` (``eco/full_scale/four_state_netlist.mk``, added after the recorded
+sign-off) runs 1.1's four-state bench in Icarus on the views netlist of the database at ``6b5e066`` (sha256
+``21a8324bbffc12b9``), with cell models written from the kit's SS Liberty files by Yosys. It took 120 s of
+simulation::
+
+    four-state: ID: read 48450002
+    four-state: 64 m_axis words by clk edge 2309, 1 with tuser, 1 with tlast
+    four-state: 2338 clk edges checked, 2228 unknown samples on 1 of 14 ports
+    four-state netlist: scan_out unknown after reset, expected
+    FOUR-STATE NETLIST PASS
+
+``scan_out`` was unknown from clk edge 17 on: the RTL ties it low, while the netlist drives it from each chain's last
+flop, a datapath register without reset that the run never loads with known data. The port is listed with that
+reason in ``four_state_netlist_expected.txt``; any other unknown port, or a listed port that stays known, fails the
+run. The self-test, with the D pin of ``u_regs.s_axil_bvalid`` tied to its own QN, failed on ``s_axil_bvalid`` as it
+must. Neither run is part of the recorded sign-off run's ``make final-checks``, which came before.
+
 What is next
 ------------
 

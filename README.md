@@ -115,7 +115,10 @@ configuration has an open sign-off item.
 - Four drawn mutants survive, within the bars: two clock gates forced open (power only), the 32-bit symbol timer's
   saturation (seen only after 2^32 cycles) and a sequence-store capture that no input can observe.
 - No bench case drives a quantizer exponent of 6 or 7 through the RTL. The model's width check sweeps every value.
-- The four-state run covers one segment and one user, on RTL only.
+- The four-state run covers one segment and one user. It runs on release 1.1's RTL and on its gate netlist
+  (`make check-final-four-state-netlist`, from `8f0afeb` on); on the netlist `scan_out` stays unknown after reset
+  in function mode, since each chain's last flop drives it and scan flops carry no reset, and that port is listed
+  as expected (`eco/full_scale/four_state_netlist_expected.txt`).
 - The SRAMs have typical timing and power views only and no layout, so paths and power through them are estimates,
   and routing, DRC and LVS read them as black boxes.
 - The flow's ECO stage repairs only by threshold-voltage swaps; its added-cell path needs a detailed route of the
@@ -155,7 +158,7 @@ and runs the four-state simulation with its failing copy.
 | `make views` | GDS, LEF, both netlists, SPEF, an SDC per mode and a Liberty view per corner of release 1.1's final database in `build/views` |
 | `make check-views` | the views against the final database and the GDS and database that sign-off reads, with `make check-views-selftest` |
 | `make views-commit` | copy the LEF and Liberty views, with their headers, into `views/` |
-| `make final-checks` | the floorplan, clock-tree, central-network, scan, four-state, start-release bench, views and clock-spine checks on release 1.1's final database, each with its self-test |
+| `make final-checks` | the floorplan, clock-tree, central-network, scan, four-state (RTL and gate netlist), start-release bench, views and clock-spine checks on release 1.1's final database, each with its self-test |
 | `make check-spine` | the trunk, feed and tap nets of the clock on M6 and M7 in the final database, with `make check-spine-selftest` |
 | `make -f eco/full_scale/eco.mk TARGET` | release 1.1's ECO steps, each keyed on its inputs' content: `eco-sources` (patched RTL and bench in `build/eco/src`), `eco-design`, `eco-resynth`, `eco-synth`, `eco-hookup-proof`, `eco-points`, `eco-netlist`, `eco-place`, `eco-route`, `eco-route-fix` (a second pass for the nets that `route_fix.txt` lists), `eco-close`, `eco-final`, `eco-image` (the picture of release 1.1), `eco-known-miss` |
 | `make -C flow summary-image` | the README's picture, from the ECO stage's final database |

@@ -116,7 +116,7 @@ configuration has an open sign-off item.
   saturation (seen only after 2^32 cycles) and a sequence-store capture that no input can observe.
 - No bench case drives a quantizer exponent of 6 or 7 through the RTL. The model's width check sweeps every value.
 - The four-state run covers one segment and one user. It runs on release 1.1's RTL and on its gate netlist
-  (`make check-final-four-state-netlist`, from `8f0afeb` on); on the netlist `scan_out` stays unknown after reset
+  (`make check-final-four-state-netlist`, from `a30d83a` on); on the netlist `scan_out` stays unknown after reset
   in function mode, since each chain's last flop drives it and scan flops carry no reset, and that port is listed
   as expected (`eco/full_scale/four_state_netlist_expected.txt`).
 - The SRAMs have typical timing and power views only and no layout, so paths and power through them are estimates,

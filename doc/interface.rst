@@ -362,8 +362,10 @@ register and its distribution), so a read in those edges may find the core in re
 register block alone (``s_axil_aresetn``) leaves the counts running.
 
 Each half is a 16-bit count that takes its sum to 17 bits and keeps 0xFFFF when the sum passes it. A read or write
-is in flight from the cycle in which its address (and, for a write, its data) has been accepted until its
-response is given (``rvalid`` or ``bvalid`` rises). A read answered before the core reset starts keeps its data and
+is in flight until its response is given (``rvalid`` or ``bvalid`` rises): a read from the cycle in which its
+address has been accepted, a write from the cycle in which its address or its data has been accepted, whichever
+comes first. A write whose address alone, or data alone, has been accepted when the core reset starts therefore
+answers SLVERR at a core register, even if its other half comes after the reset has ended. A read answered before the core reset starts keeps its data and
 OKAY, even if ``rready`` is still low.
 
 Staged configuration

@@ -371,6 +371,19 @@ reason in ``four_state_netlist_expected.txt``; any other unknown port, or a list
 run. The self-test, with the D pin of ``u_regs.s_axil_bvalid`` tied to its own QN, failed on ``s_axil_bvalid`` as it
 must. Neither run is part of the recorded sign-off run's ``make final-checks``, which came before.
 
+Interface: when a write is in flight
+------------------------------------
+
+The interface counted a write as in flight only once both its halves were accepted; the register block counts it
+from the first, and answers SLVERR at a core register when a core reset starts in between, even if the other half
+comes after the reset has ended. The interface now states the register block's rule (no RTL change), and
+``tb.patch`` adds a step to ``test=reset``: a ``CLEAR`` write whose address alone, then whose data alone, was taken
+four cycles before a 16-cycle core reset, the other half 40 register-clock cycles later, must answer SLVERR. In
+``build/eco/src`` the bench's reset test passed (8 min 48 s with its build); on a copy of the patched RTL that sets
+``write_reset_seen`` only with both halves held, it failed with both errors (``CLEAR write with its address alone
+taken before rst_n: response 0, expected 2``, and the same for the data). The recorded sign-off at ``6b5e066`` ran
+the bench before this step.
+
 What is next
 ------------
 

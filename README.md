@@ -104,11 +104,11 @@ configuration has an open sign-off item.
   now catches six of them, the new logic's +63 mantissa among them, and draw 3 passes its bars; the rest do not
   show at the ports, or only from some power-up states (`runs/eco_full_scale.rst`). Draw 3 still leaves four
   survivors within the bars, one of them the tap buffer's `word_starts_bank` condition.
-- The interface and the register block disagree on when a write is in flight. The RTL marks a write as having met
-  a core reset once its address or its data alone was taken, and then answers SLVERR; the interface counts a write
-  as in flight only once both are taken. A scratch run of a STATUS write whose address was taken before a core
-  reset and whose data came after it was answered SLVERR where the interface gives OKAY. No bench step covers it,
-  and neither document has been changed.
+- Until `a30d83a` the interface counted a write as in flight only once both its address and its data were
+  accepted, while the register block (1.0.2 and 1.1) counts it from the first of the two, and answers SLVERR at a
+  core register when a core reset starts in between. The interface now gives the register block's rule, and the
+  1.1 bench checks both halves (`test=reset`); a copy of the RTL that follows the old rule fails that step. Release
+  1.0.2's bench has no such step, and the recorded ECO sign-off at `6b5e066` ran the bench before it.
 - The ECO's closure chooses its swaps on an extraction that misses the wires of the new flops' pins and nets (bare
   brackets in their names, escaped only from `eco-final` on).
 

@@ -104,7 +104,7 @@ configuration has an open sign-off item.
   now catches six of them, the new logic's +63 mantissa among them, and draw 3 passes its bars; the rest do not
   show at the ports, or only from some power-up states (`runs/eco_full_scale.rst`). Draw 3 still leaves four
   survivors within the bars, one of them the tap buffer's `word_starts_bank` condition.
-- Until `a30d83a` the interface counted a write as in flight only once both its address and its data were
+- Until `f9a5c87` the interface counted a write as in flight only once both its address and its data were
   accepted, while the register block (1.0.2 and 1.1) counts it from the first of the two, and answers SLVERR at a
   core register when a core reset starts in between. The interface now gives the register block's rule, and the
   1.1 bench checks both halves (`test=reset`); a copy of the RTL that follows the old rule fails that step. Release

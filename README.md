@@ -80,14 +80,10 @@ configuration has an open sign-off item.
 
 - Closed: everything that release 1.0.2 signs off, and the cause of the rebuilds that parted from the release
   (`runs/rebuild_1_0_2.rst`).
-- Closed in the build, not yet released: release 1.1's ECO (`eco/full_scale/`, `runs/eco_full_scale.rst`). The
-  build at `6b5e066` placed 390 new cells and 25 hold buffers with no start cell moved, routed 1,286 nets in one
-  window round (18.7 min, 16.0 GB at 8 threads, against 1.4 to 1.9 h and 40 GB for a whole-die route) and 2 more
-  in a second pass (20 s), closed with one threshold-voltage swap, passed every project check and ended in SIGNOFF
-  PASS. Three builds were needed: the first failed LVS, routing, DRC and `equiv` (held patches left out of the
-  window, held wires over new cells, and a hook-up that differed from the resynthesis in an unreachable engine
-  state); the second and third left 6 and then 1 corner-spacing or end-of-line error between a routed and a held
-  wire, which the router does not check.
+- Closed in the build, not yet released: release 1.1's ECO (`eco/full_scale/`). The build at `6b5e066` added 415
+  cells with no start cell moved, routed them in a window with every other wire held (18.7 min and 16.0 GB at 8
+  threads, against 1.4 to 1.9 h and 40 GB for a whole-die route), passed every project check and ended in SIGNOFF
+  PASS. Its three builds and what each fixed are in `runs/eco_full_scale.rst`.
 - Open: release 1.1 itself: `make signoff` from a clean checkout, which rebuilds release 1.0.2 and the ECO and
   signs off both, and `signoff run --release` on the ECO configuration.
 - Open: a register reset at offset 0 of a sequence-store write rewrites sequence word 0, in release 1.0.2's RTL and

@@ -40,7 +40,7 @@ have not been run. Figures from the build at ``6b5e066``:
      - 105.52 mW
    * - Cells added, moved, removed by the ECO
      - 415 (390 of logic, 25 hold buffers), 0, 0
-     - 
+     - no ECO
    * - Mutants (all, control), coverage
      - 28 of 30, 18 of 20; 92.8% lines and branches
      - 28 of 30, 18 of 20; 92.7%
@@ -53,6 +53,10 @@ What changes for the chip
 - The register map gains ``FULL_SCALE`` (read-only, core domain) and ``ID`` reads 0x4845_0002. A write to 0x034 is
   answered OKAY and ignored, where 1.0.2 answered DECERR.
 - Scan chains 3 to 6 are 20, 5, 7 and 3 flops longer (1,073, 1,058, 1,060 and 1,056 flops).
+- The interface now states when a write is in flight: from its address or its data, whichever is accepted first,
+  as the register block of 1.0.2 and 1.1 does. The RTL is unchanged.
+- In a four-state gate-level simulation, ``scan_out`` is unknown after reset in function mode (the chains' last
+  flops have no reset); every other output is known.
 
 Known problem
 ~~~~~~~~~~~~~

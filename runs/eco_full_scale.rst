@@ -384,12 +384,37 @@ four cycles before a 16-cycle core reset, the other half 40 register-clock cycle
 taken before rst_n: response 0, expected 2``, and the same for the data). The recorded sign-off at ``6b5e066`` ran
 the bench before this step.
 
+Clean-checkout rebuild (not finished)
+-------------------------------------
+
+``make signoff NUM_CORES=8`` in a fresh clone of ``4d23802``, with its build folder elsewhere under ``/var/cache``,
+was started for release 1.1 and stopped with the session, during the ECO's final steps. Up to there every database
+compared was byte-equal to the signed-off build's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - sha1, clean checkout and signed-off build
+   * - release 1.0.2's ECO-stage output, the ECO's start
+     - ``a88a2e1439099e1cb3b9`` (the release's)
+   * - ``eco-netlist``, ``eco-place``
+     - ``fda201e32f16cb04``, ``8be092dd91dc6e59``
+   * - ``eco-route`` (first pass), ``eco-route-fix`` (second pass)
+     - ``0cbe4905c64b3b48``, ``f16891688e16d7db``
+   * - ``eco-close``
+     - ``b71a914f9222e195``
+
+So the first pass, which the signed-off build had not run again after ``--only-listed`` was added, gives the same
+wires from a clean checkout, and ``route_fix.txt`` names the right nets. The final steps, views, the final checks and
+both sign-off runs of this build did not run.
+
 What is next
 ------------
 
 - Release 1.1: ``make signoff`` from a clean checkout, which rebuilds release 1.0.2, the ECO and its views and signs
-  off both configurations, then ``signoff run --release``. The clean build runs the route's first pass again; if it
-  routes differently, the second pass's list may need other nets.
+  off both configurations, then ``signoff run --release``. The rebuild above repeated every database up to the
+  closure; its final steps and sign-off runs remain.
 
 First build's next steps, as written then:
 

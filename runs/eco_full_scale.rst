@@ -388,8 +388,8 @@ Clean-checkout rebuild (not finished)
 -------------------------------------
 
 ``make signoff NUM_CORES=8`` in a fresh clone of ``4d23802``, with its build folder elsewhere under ``/var/cache``,
-was started for release 1.1 and stopped with the session, during the ECO's final steps. Up to there every database
-compared was byte-equal to the signed-off build's:
+was started for release 1.1 and stopped with the session, during its first sign-off run. Every database compared
+was byte-equal to the signed-off build's:
 
 .. list-table::
    :header-rows: 1
@@ -404,17 +404,22 @@ compared was byte-equal to the signed-off build's:
      - ``0cbe4905c64b3b48``, ``f16891688e16d7db``
    * - ``eco-close``
      - ``b71a914f9222e195``
+   * - ``eco-final``, the final database
+     - ``307abef7907971fd286c`` (the signed-off one)
+   * - ``make views``
+     - LEF and the three Liberty views byte-equal to the committed ones
 
 So the first pass, which the signed-off build had not run again after ``--only-listed`` was added, gives the same
-wires from a clean checkout, and ``route_fix.txt`` names the right nets. The final steps, views, the final checks and
-both sign-off runs of this build did not run.
+wires from a clean checkout, and ``route_fix.txt`` names the right nets. The build was stopped during release
+1.0.2's sign-off run (its first groups had passed); the final checks, both sign-off runs and ``signoff run
+--release`` did not finish.
 
 What is next
 ------------
 
 - Release 1.1: ``make signoff`` from a clean checkout, which rebuilds release 1.0.2, the ECO and its views and signs
-  off both configurations, then ``signoff run --release``. The rebuild above repeated every database up to the
-  closure; its final steps and sign-off runs remain.
+  off both configurations, then ``signoff run --release``. The rebuild above repeated the final database and the
+  views; its final checks and sign-off runs remain.
 
 First build's next steps, as written then:
 

@@ -70,9 +70,9 @@ earlier releases', are in `doc/release_notes.rst`.
   databases changed from the first placement step on with the lengths of the build path and the environment. The
   rebuilds of 1.0 and of 1.0.2 that failed `rebuilt` parted there; the host was not the cause
   (`runs/rebuild_1_0.rst`).
-- Release 1.1: a clean checkout of `4d23802` repeated release 1.0.2's start database and every ECO database up to
-  the closure byte for byte (netlist change, placement, both route passes, closure); its final steps and sign-off
-  had not run when it stopped (`runs/eco_full_scale.rst`).
+- Release 1.1: a clean checkout of `4d23802` repeated release 1.0.2's start database, every ECO database (netlist
+  change, placement, both route passes, closure) and the final database (`307abef79079`) byte for byte, and wrote
+  views equal to the committed ones; it was stopped during its first sign-off run (`runs/eco_full_scale.rst`).
 - Every build compared so far ran on hosts with one fingerprint (`build/flow/host.log`); no other CPU or binary has
   been tried.
 

@@ -705,7 +705,7 @@ The new logic
   compares them. Every flop gives only QN.
 
 Both parts are synthesized together, alone, with the start release's synthesis settings
-(``make -f eco/full_scale/eco.mk eco-synth``), behind a wrapper (``eco/full_scale/eco_top.sv``) whose inputs are
+(``make eco-synth``), behind a wrapper (``eco/full_scale/eco_top.sv``) whose inputs are
 the start netlist's nets: the registers' QN nets, since the scan flops have no Q, and the response registers' old
 D nets. Synthesis folds the inversions into the new gates. The result has 390 cells, 35 of them flip-flops
 (``DFFHQNx1``, which the ECO swaps for ``SDFHx1`` as the flow's scan replacement does, named
@@ -714,7 +714,7 @@ counting module had 334 cells and the read-path hook-up (``eco/full_scale/hookup
 read ``engine[2]``. With hold and slew buffers the plan counts about 450 cells, and the ECO's sign-off allows
 twice that.
 
-``make -f eco/full_scale/eco.mk eco-hookup-proof`` opens up the start and the patched register blocks, with every
+``make eco-hookup-proof`` opens up the start and the patched register blocks, with every
 flip-flop as a free state input, and proves with Yosys's SAT solver that the start block's next state passed
 through the hook-up equals the patched block's for every register (86 terms), over every state and input. The
 same proof fails on a copy of the hook-up without the rule that a complete write goes first. It reads the hook-up
@@ -736,7 +736,7 @@ Where the cells go, clocks and scan
 - Every new flop is a scan flop (``SDFHx1``) on ``clk``, the core clock, hung on a leaf net of the core tree that
   drives ungated registers, near the flop. The tree was built with clusters of up to 20 sinks, and many leaves are
   full (of the 24 ungated leaves nearest the three areas, 23 hold 20 sinks and one holds 9, from
-  ``make -f eco/full_scale/eco.mk eco-points``), so at most 4 new flops go on one leaf, and only on a leaf whose
+  ``make eco-points``), so at most 4 new flops go on one leaf, and only on a leaf whose
   slew and arrival at SS leave room. The
   clock check runs again at SS and FF on the ECO database. Hold and slew repair may buffer the new nets and the
   existing nets whose timing the ECO changes, never the tree.

@@ -1,5 +1,5 @@
 # Release 1.1: the FULL_SCALE register as a functional ECO on release 1.0.2's signed-off database
-# (doc/specification.rst, "Release 1.1: the full-scale counts as an ECO"). make -f eco/full_scale/eco.mk builds
+# (doc/specification.rst, "Release 1.1: the full-scale counts as an ECO"). make builds
 # every file named here from committed files and the start database that make -C flow eco leaves.
 include = "signoff/heron_cec.limits.toml"
 design = "build/eco/src/heron_cec_eco.json"

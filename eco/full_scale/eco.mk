@@ -120,17 +120,23 @@ eco-hookup-proof: $(ECO_SOURCES_STAMP)
 # Import the ECO logic into a copy of the start database, its cells unplaced
 ECO_NETLIST_ODB := build/eco/netlist/eco_netlist.odb
 
-# Each layout step is keyed on the content of its inputs, the start database's included
+# Each layout step is keyed on the content of its inputs. The start database enters by the key of the flow stage
+# that builds it (flow/Makefile), which make knows before that database exists: a key taken from the database
+# itself was empty on a clean checkout and changed once the database was built, so that a second make in the same
+# build (the final checks beside the sign-off run) built every ECO step again under the sign-off run.
 ECO_STEPS := build/eco/steps
 eco_hash = $(shell cat $(1) | sha256sum | cut -c1-16)
-ECO_START_KEY := $(shell sha1sum $(ECO_START_ODB) 2>/dev/null | cut -c1-16)
+ifndef ECO_KEY
+$(error eco.mk takes the start database's key from flow/Makefile: run make from the top folder, which includes both)
+endif
+ECO_START_KEY := $(ECO_KEY)
 ECO_NETLIST_KEY := $(call eco_hash,<(echo $(ECO_START_KEY) $(ECO_SYNTH_KEY)) $(ECO_DIR)/netlist_change.py)
 
 .PHONY: eco-netlist
 
 eco-netlist: $(ECO_STEPS)/netlist-$(ECO_NETLIST_KEY)
 
-$(ECO_STEPS)/netlist-$(ECO_NETLIST_KEY): $(ECO_SYNTH)/synth-$(ECO_SYNTH_KEY)
+$(ECO_STEPS)/netlist-$(ECO_NETLIST_KEY): $(ECO_SYNTH)/synth-$(ECO_SYNTH_KEY) $(STAMPS)/eco-$(ECO_START_KEY)
 	@test -s $(ECO_START_ODB) || { echo "eco-netlist: $(ECO_START_ODB) is missing; run make -C flow eco first"; exit 1; }
 	@rm -f $(ECO_STEPS)/netlist-* && mkdir -p $(ECO_STEPS) $(dir $(ECO_NETLIST_ODB))
 	openroad -no_init -threads 1 -python -exit eco/full_scale/netlist_change.py --start $(ECO_START_ODB) \

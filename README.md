@@ -9,8 +9,8 @@ in ASAP7 at 1.125 GHz (889 ps, SS, 0.63 V, 100 C) with ten SRAM macros.
 
 ![Layout of release 1.1: macros, cells by unit, the ECO's cells in blue, and the clock spine on M6 and M7](runs/heron_cec_1_1.png)
 
-The picture shows release 1.1's final database (sha1 `307abef79079`), drawn by `make -f eco/full_scale/eco.mk
-eco-image`: the ten SRAM macros, the cells coloured by unit, the `FULL_SCALE` ECO's cells in blue (beside the
+The picture shows release 1.1's final database (sha1 `307abef79079`), drawn by `make eco-image`: the
+ten SRAM macros, the cells coloured by unit, the `FULL_SCALE` ECO's cells in blue (beside the
 descrambler, left of centre, and beside the register block, right of the sequence macros) and the clock spine's
 wires on M6 and M7. `runs/heron_cec.png` is release 1.0.2's, and `runs/heron_cec_routed.png` shows its every
 signal wire at full size.
@@ -91,7 +91,7 @@ configuration has an open sign-off item.
   signs off both, and `signoff run --release` on the ECO configuration.
 - Open: a register reset at offset 0 of a sequence-store write rewrites sequence word 0, in release 1.0.2's RTL and
   1.1's, where the interface keeps the store's contents. `eco/full_scale/tb_word0_check.patch` holds the check,
-  and `make -f eco/full_scale/eco.mk eco-known-miss`, which passes only while the check fails, showed it failing
+  and `make eco-known-miss`, which passes only while the check fails, showed it failing
   in `test=reset` (`changed word 0: 42b696a55a000000, was 42b696a539caef7f`). The RTL is not fixed.
 - CI (`.ci/run`, `make -j 4 ci`), which also runs release 1.1's lock, design and bench groups on the patched RTL,
   passed at `c2d56b7` on a fresh clone with an empty HOME in 741 s (12.4 min) with nothing else running, within
@@ -159,7 +159,7 @@ and runs the four-state simulation with its failing copy.
 | `make views-commit` | copy the LEF and Liberty views, with their headers, into `views/` |
 | `make final-checks` | the floorplan, clock-tree, central-network, scan, four-state (RTL and gate netlist), start-release bench, views and clock-spine checks on release 1.1's final database, each with its self-test |
 | `make check-spine` | the trunk, feed and tap nets of the clock on M6 and M7 in the final database, with `make check-spine-selftest` |
-| `make -f eco/full_scale/eco.mk TARGET` | release 1.1's ECO steps, each keyed on its inputs' content: `eco-sources` (patched RTL and bench in `build/eco/src`), `eco-design`, `eco-resynth`, `eco-synth`, `eco-hookup-proof`, `eco-points`, `eco-netlist`, `eco-place`, `eco-route`, `eco-route-fix` (a second pass for the nets that `route_fix.txt` lists), `eco-close`, `eco-final`, `eco-image` (the picture of release 1.1), `eco-known-miss` |
+| `make TARGET` | release 1.1's ECO steps, each keyed on its inputs' content: `eco-sources` (patched RTL and bench in `build/eco/src`), `eco-design`, `eco-resynth`, `eco-synth`, `eco-hookup-proof`, `eco-points`, `eco-netlist`, `eco-place`, `eco-route`, `eco-route-fix` (a second pass for the nets that `route_fix.txt` lists), `eco-close`, `eco-final`, `eco-image` (the picture of release 1.1), `eco-known-miss` |
 | `make -C flow summary-image` | the README's picture, from the ECO stage's final database |
 | `flow/scripts/repeat_place_matrix.sh` | the first placement step under eleven start conditions, each in an empty folder (`flow/scripts/repeat_place.sh` runs one) |
 | `make -C flow stage-hashes` | the sha1 of each stage database, to compare two builds; each stage also writes its host to `build/flow/host.log` |

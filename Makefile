@@ -287,12 +287,13 @@ final-checks: eco
 
 # Every result from the committed files: release 1.0.2's database and its sign-off, release 1.1's ECO on it with its
 # views, the project's own checks on it and its sign-off. The checks run beside the first sign-off run, each on
-# NUM_CORES, and make fails at the end if any of them missed.
+# NUM_CORES, and make fails at the end if any of them missed. The final checks' make is called by name, not as
+# $(MAKE): make -n runs every recipe line that holds $(MAKE), and this line also starts both sign-off runs.
 ECO_CONFIG := signoff/heron_cec_eco.toml
 
 signoff: eco views eco-design eco-resynth
 	@status=0; \
-	$(MAKE) --no-print-directory final-checks > build/final_checks.log 2>&1 & checks=$$!; \
+	make --no-print-directory final-checks > build/final_checks.log 2>&1 & checks=$$!; \
 	signoff run $(CONFIG) -j $(NUM_CORES) --record || status=1; \
 	wait $$checks || status=1; \
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --record || status=1; \

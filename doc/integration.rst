@@ -29,9 +29,13 @@ Release 1.1 is an ECO on release 1.0.2's layout (see the release notes). For the
   chain's last flop drives it, and scan flops have no reset. It carries meaning in shift mode only; the chip should
   not read it, or let its unknown value spread, in function mode. Every other output is known after reset.
 
-The committed views are release 1.1's, from the ECO build at ``6b5e066``, which ended in SIGNOFF PASS; the release
-itself (a clean-checkout rebuild and ``signoff run --release``) is not made yet. The figures below are release
-1.0.2's unless a row says otherwise; release 1.0.2's views are at ``66d70f4``.
+The committed views are release 1.1's. Release 1.1 is commit ``19d4b75``: in a clean checkout of it, ``make
+signoff NUM_CORES=8`` rebuilt the ECO's database byte-equal to the one the views were written from, passed the
+project's checks and signed off both releases, and ``signoff run --release`` on the ECO's configuration ended in
+SIGNOFF PASS (``release_1_1.rst`` in the run records). Its timing, slew, clock-tree and power figures are within a
+fraction of a picosecond or milliwatt of release 1.0.2's: setup +13.3 ps at SS, hold +6.4 ps at FF, clock insertion
+318.5 ps and skew 53.3 ps at SS, 105.63 mW on the workload. The figures below are release 1.0.2's unless a row says
+otherwise; release 1.0.2's views are at ``66d70f4``.
 
 Views
 -----

@@ -1,8 +1,8 @@
 Heron-CEC release notes
 =======================
 
-Release 1.1 (in progress)
--------------------------
+Release 1.1
+-----------
 
 Release 1.1 adds the read-only register ``FULL_SCALE`` at 0x034 and reads ``ID`` as 0x4845_0002 (Full-scale
 counts in the interface). It is a functional ECO on release 1.0.2's signed-off routed database, built by
@@ -12,16 +12,18 @@ routed in a window with every other wire held (and a second pass for the few net
 named), and repaired by threshold-voltage swaps. The runs are recorded in ``eco_full_scale.rst`` in the run
 records.
 
-The build at ``6b5e066`` ended in SIGNOFF PASS with its own configuration (``signoff/heron_cec_eco.toml``, 30
-groups, recorded at ``c2d56b7``), and the project's checks passed on its database. The release is not made yet:
-``make signoff`` from a clean checkout, which rebuilds release 1.0.2 and the ECO, and ``signoff run --release``
-have not been run. Figures from the build at ``6b5e066``:
+Release 1.1 is commit ``19d4b75``. In a clean checkout of it, ``make signoff NUM_CORES=8`` rebuilt every ECO
+database byte-equal to the build signed off at ``6b5e066``, passed the project's checks on the final database and
+ended in SIGNOFF PASS for release 1.0.2's configuration and the ECO's (``signoff/heron_cec_eco.toml``, 30 groups),
+leaving ``runs/signoff.csv`` unchanged; ``signoff run signoff/heron_cec_eco.toml --release`` then ended in
+``SIGNOFF PASS heron_cec_eco: 31 passed; not applicable: antenna, levels, faults`` (``release_1_1.rst`` in the
+run records). Figures from that release run, equal to the build's at ``6b5e066``:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.1 build
+     - Release 1.1
      - Release 1.0.2
    * - Setup slack (func, SS)
      - +13.3 ps
@@ -57,6 +59,14 @@ What changes for the chip
   as the register block of 1.0.2 and 1.1 does. The RTL is unchanged.
 - In a four-state gate-level simulation, ``scan_out`` is unknown after reset in function mode (the chains' last
   flops have no reset); every other output is known.
+
+Build
+~~~~~
+
+- The ECO steps are keyed on the flow's key for release 1.0.2's ECO stage, not on the sha1 of its database, which
+  does not exist when make first reads the make files on a clean checkout (``19d4b75``). Before, the final checks'
+  make, started beside the first sign-off run, built every ECO step again under it.
+- After the release, ``bf8b12a``: ``make -n signoff`` prints the sign-off commands instead of running them.
 
 Known problem
 ~~~~~~~~~~~~~

@@ -384,8 +384,11 @@ four cycles before a 16-cycle core reset, the other half 40 register-clock cycle
 taken before rst_n: response 0, expected 2``, and the same for the data). The recorded sign-off at ``6b5e066`` ran
 the bench before this step.
 
-Clean-checkout rebuild (not finished)
--------------------------------------
+Clean-checkout rebuild
+----------------------
+
+This first attempt is described as it was left; the release itself was made in the same clone at ``19d4b75``
+(``release_1_1.rst``), after a fix to the ECO steps' keys that this run brought to light.
 
 ``make signoff NUM_CORES=8`` in a fresh clone of ``4d23802``, with its build folder elsewhere under ``/var/cache``,
 was started for release 1.1 and stopped with the session, during its first sign-off run. Every database compared
@@ -417,9 +420,7 @@ wires from a clean checkout, and ``route_fix.txt`` names the right nets. The bui
 What is next
 ------------
 
-- Release 1.1: ``make signoff`` from a clean checkout, which rebuilds release 1.0.2, the ECO and its views and signs
-  off both configurations, then ``signoff run --release``. The rebuild above repeated the final database and the
-  views; its final checks and sign-off runs remain.
+- Release 1.1 was made at ``19d4b75`` (``release_1_1.rst``). The weaknesses that stay open are in the README.
 
 First build's next steps, as written then:
 

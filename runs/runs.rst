@@ -361,3 +361,15 @@ has a record in this folder.
      - 0 router markers, 0 beyond a stock block's, LVS clean
      - 93,951 cells (46.5%)
      - ``eco_full_scale.rst``
+   * - Release 1.1: ``make signoff`` and ``signoff run signoff/heron_cec_eco.toml --release``
+     - ``19d4b75``, clean checkout
+     - ECO steps built again under their new keys (route 13.7 min, 15.9 GB at 8 threads), every ECO database equal
+       to the signed-off build's; final checks all pass; SIGNOFF PASS for 1.0.2's configuration (28 groups) and the
+       ECO's (30), then ``--release``: SIGNOFF PASS, 31 groups
+     - +13.3 (sign-off)
+     - 0
+     - +6.4 (FF, sign-off)
+     - 0 on M2 to M7
+     - 0 router markers, 0 beyond a stock block's, LVS clean
+     - 93,951 cells (46.5%)
+     - ``release_1_1.rst``

@@ -19,45 +19,49 @@ signal wire at full size.
 
 Release 1.1 adds the read-only register `FULL_SCALE` (0x034) and reads `ID` as 0x4845_0002, as a functional ECO
 on release 1.0.2's signed-off routed database (`eco/full_scale/`, `runs/eco_full_scale.rst`). Every figure below
-comes from the build at `6b5e066`: `signoff run signoff/heron_cec_eco.toml -j 8 --record`, which ended in
-SIGNOFF PASS (recorded at `c2d56b7`), and `make final-checks` on the same database. Release 1.0.2's figures, and
-earlier releases', are in `doc/release_notes.rst`.
+comes from release 1.1, commit `19d4b75`, in a clean checkout (`runs/release_1_1.rst`): `signoff run
+signoff/heron_cec_eco.toml -j 4 --release` for the sign-off figures and `make signoff NUM_CORES=8` for the final
+checks' figures. They equal those of the build first signed off at `6b5e066`. Release 1.0.2's figures, and earlier
+releases', are in `doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Symbol cycles (full band, 35 segments) | at most 35,840 | 35,840 | `signoff run`, bench | `6b5e066` |
-| Latency, first grid read to last tap-buffer write | at most 64, fixed | 57, spread 0 | `signoff run`, bench | `6b5e066` |
-| Setup slack, extracted, 5% OCV, modes func and shift | 0 | func +13.3 ps at SS, +149.8 at TT, +224.8 at FF; shift +217.0 ps at SS | `signoff run` | `6b5e066` |
-| Hold slack, extracted, 5% OCV, modes func and shift | 0 | +6.4 ps at FF, +15.0 at TT, +15.9 at SS (func); +6.4 ps at FF (shift) | `signoff run` | `6b5e066` |
-| Slew | 320 ps | none over; worst 300.6 ps at SS | `signoff run` | `6b5e066` |
-| Clock insertion, skew over every register and macro clock pin, at the corner's own delays | 350 ps, 80 ps; insertion margin at least the 20.6 ps spread seen between builds | SS 318.5 and 53.3 ps (31.5 ps below the limit), FF 218.7 and 38.7 ps | `make final-checks` | `6b5e066` |
-| Clock spine: trunk, feed and tap nets on M6 and M7, with the spacing rule | jogs below M6 at most 5 um and 10% of a net; every net with the rule | 97.9% of 4,222 um on M6 and M7; 10.3 um of jogs, longest 1.2 um; 45 of 45 nets with the rule | `make final-checks` (`check-spine`) | `6b5e066` |
-| Utilization (cells, taps, macros over the core) | 47% | 46.5%, 275.8 x 230.0 um core | `make final-checks` | `6b5e066` |
-| SLVT share of cells | at most 25% | 10.8% | `make final-checks` | `6b5e066` |
-| Placed cells | about 95,000 | 93,951 | `signoff run` | `6b5e066` |
-| ECO: cells added, moved, removed | at most 900, 0, 0 | 415, 0, 0 (390 cells of logic, 25 hold buffers); 1,246 nets routed again | `signoff run` (`goals`, `frozen`) | `6b5e066` |
-| Routing, M2 to M7 | no open, short or marker | 0 violations; 644,073 um | `signoff run` | `6b5e066` |
-| DRC | nothing beyond a stock block's markers | 0 (140 of 696 windows) | `signoff run` | `6b5e066` |
-| LVS, equivalence with the patched resynthesis and with the patched RTL | pass | pass | `signoff run` (`lvs`, `equiv`, `rtl`) | `6b5e066` |
-| Static IR drop | 3% per rail | 0.79% worst rail | `signoff run` | `6b5e066` |
-| Power on the workload at TT | | 105.63 mW (51.1 mW SRAMs, 13.9 mW clock) | `signoff run` | `6b5e066` |
-| Central network: setup slack, overflow, exceptions | positive, zero, none | +69.5 ps extracted, 0, none | `make final-checks` | `6b5e066` |
-| Hand-off views against the final database | within 1% or 1 ps | setup and hold 0.00 ps, clock to output within 0.91 ps at SS, TT and FF | `make final-checks` | `6b5e066` |
-| Committed views equal to the build's (`rebuilt`) | equal, Liberty within 1% | 4 of 4 views | `signoff run` | `6b5e066` |
-| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run` | `6b5e066` |
-| Coverage (lines, branches) | 90% | 92.8%, 92.8% | `signoff run` | `6b5e066` |
-| Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | SIGNOFF PASS: 30 groups passed; antenna, levels and faults not applicable, record written | `signoff run --record` | `6b5e066` |
+| Symbol cycles (full band, 35 segments) | at most 35,840 | 35,840 | `signoff run --release`, bench | `19d4b75` |
+| Latency, first grid read to last tap-buffer write | at most 64, fixed | 57, spread 0 | `signoff run --release`, bench | `19d4b75` |
+| Setup slack, extracted, 5% OCV, modes func and shift | 0 | func +13.3 ps at SS, +149.8 at TT, +224.8 at FF; shift +217.0 ps at SS | `signoff run --release` | `19d4b75` |
+| Hold slack, extracted, 5% OCV, modes func and shift | 0 | +6.4 ps at FF, +15.0 at TT, +15.9 at SS (func); +6.4 ps at FF (shift) | `signoff run --release` | `19d4b75` |
+| Slew | 320 ps | none over; worst 300.6 ps at SS | `signoff run --release` | `19d4b75` |
+| Clock insertion, skew over every register and macro clock pin, at the corner's own delays | 350 ps, 80 ps; insertion margin at least the 20.6 ps spread seen between builds | SS 318.5 and 53.3 ps (31.5 ps below the limit), FF 218.7 and 38.7 ps | `make signoff` (final checks) | `19d4b75` |
+| Clock spine: trunk, feed and tap nets on M6 and M7, with the spacing rule | jogs below M6 at most 5 um and 10% of a net; every net with the rule | 97.9% of 4,222 um on M6 and M7; 10.3 um of jogs, longest 1.2 um; 45 of 45 nets with the rule | `make signoff` (`check-spine`) | `19d4b75` |
+| Utilization (cells, taps, macros over the core) | 47% | 46.5%, 275.8 x 230.0 um core | `make signoff` (final checks) | `19d4b75` |
+| SLVT share of cells | at most 25% | 10.8% | `make signoff` (final checks) | `19d4b75` |
+| Placed cells | about 95,000 | 93,951 | `signoff run --release` | `19d4b75` |
+| ECO: cells added, moved, removed | at most 900, 0, 0 | 415, 0, 0 (390 cells of logic, 25 hold buffers); 1,246 nets routed again | `signoff run --release` (`goals`, `frozen`) | `19d4b75` |
+| Routing, M2 to M7 | no open, short or marker | 0 violations; 644,073 um | `signoff run --release` | `19d4b75` |
+| DRC | nothing beyond a stock block's markers | 0 (140 of 696 windows) | `signoff run --release` | `19d4b75` |
+| LVS, equivalence with the patched resynthesis and with the patched RTL | pass | pass | `signoff run --release` (`lvs`, `equiv`, `rtl`) | `19d4b75` |
+| Static IR drop | 3% per rail | 0.79% worst rail | `signoff run --release` | `19d4b75` |
+| Power on the workload at TT | | 105.63 mW (51.1 mW SRAMs, 13.9 mW clock) | `signoff run --release` | `19d4b75` |
+| Central network: setup slack, overflow, exceptions | positive, zero, none | +69.5 ps extracted, 0, none | `make signoff` (final checks) | `19d4b75` |
+| Hand-off views against the final database | within 1% or 1 ps | setup and hold 0.00 ps, clock to output within 0.91 ps at SS, TT and FF | `make signoff` (final checks) | `19d4b75` |
+| Committed views equal to the build's (`rebuilt`) | equal, Liberty within 1% | 4 of 4 views | `signoff run --release` | `19d4b75` |
+| Mutants caught (all, control) | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff run --release` | `19d4b75` |
+| Coverage (lines, branches) | 90% | 92.8%, 92.8% | `signoff run --release` | `19d4b75` |
+| Sign-off at SS, TT and FF, func and shift | SIGNOFF PASS | SIGNOFF PASS: 31 groups passed, the record among them; antenna, levels and faults not applicable | `signoff run --release` | `19d4b75` |
 
 ## Signed off
 
-- Release 1.1's ECO build: SIGNOFF PASS at `6b5e066` in the working build folder, with `make final-checks`
-  passing on the same database (`runs/eco_full_scale.rst`). Release 1.1 itself is not made yet: `make signoff`
-  from a clean checkout (which rebuilds release 1.0.2 and the ECO) and `signoff run --release` have not been run.
-- Release 1.0.2, commit `66d70f4`, is the last release: `make signoff` and `signoff run --release` in clean
-  checkouts ended in SIGNOFF PASS (`runs/release_1_0_2.rst`). Releases 1.0 (`b7ee22a`) and 1.0.1 (`3bbc71f`) are
-  recorded in `runs/closing_pass.rst` and `runs/release_1_0_1.rst`.
-- The committed views in `views/` are 1.1's (`6b5e066`); their header names the sha1 of the database they were
-  written from. Release 1.0.2's are at `66d70f4`.
+- Release 1.1, commit `19d4b75`, is the last release. In a clean checkout, `make signoff NUM_CORES=8` rebuilt
+  every ECO database byte-equal to the build signed off at `6b5e066`, passed the final checks, and ended in
+  SIGNOFF PASS for release 1.0.2's configuration (28 groups) and the ECO's (30 groups), with `runs/signoff.csv`
+  unchanged; `signoff run signoff/heron_cec_eco.toml --release` ended in SIGNOFF PASS with 31 groups
+  (`runs/release_1_1.rst`).
+- Release 1.0.2, commit `66d70f4`: `make signoff` and `signoff run --release` in clean checkouts ended in SIGNOFF
+  PASS (`runs/release_1_0_2.rst`). Releases 1.0 (`b7ee22a`) and 1.0.1 (`3bbc71f`) are recorded in
+  `runs/closing_pass.rst` and `runs/release_1_0_1.rst`.
+- The committed views in `views/` are 1.1's; their header names the sha1 of the database they were written from
+  (`307abef79079`), and sign-off's `rebuilt` found them equal to the release run's. Release 1.0.2's are at
+  `66d70f4`.
 
 ## How far a rebuild repeats
 
@@ -70,9 +74,10 @@ earlier releases', are in `doc/release_notes.rst`.
   databases changed from the first placement step on with the lengths of the build path and the environment. The
   rebuilds of 1.0 and of 1.0.2 that failed `rebuilt` parted there; the host was not the cause
   (`runs/rebuild_1_0.rst`).
-- Release 1.1: a clean checkout of `4d23802` repeated release 1.0.2's start database, every ECO database (netlist
-  change, placement, both route passes, closure) and the final database (`307abef79079`) byte for byte, and wrote
-  views equal to the committed ones; it was stopped during its first sign-off run (`runs/eco_full_scale.rst`).
+- Release 1.1: a clean checkout built release 1.0.2's flow from an empty folder (at `4d23802`, whose flow keys
+  `19d4b75` keeps) and the ECO steps at `19d4b75`; release 1.0.2's start database, every ECO database (netlist
+  change, placement, both route passes, closure) and the final database (`307abef79079`) came out byte for byte as
+  in the working build, and the views equal to the committed ones (`runs/release_1_1.rst`).
 - Every build compared so far ran on hosts with one fingerprint (`build/flow/host.log`); no other CPU or binary has
   been tried.
 
@@ -83,12 +88,11 @@ configuration has an open sign-off item.
 
 - Closed: everything that release 1.0.2 signs off, and the cause of the rebuilds that parted from the release
   (`runs/rebuild_1_0_2.rst`).
-- Closed in the build, not yet released: release 1.1's ECO (`eco/full_scale/`). The build at `6b5e066` added 415
-  cells with no start cell moved, routed them in a window with every other wire held (18.7 min and 16.0 GB at 8
-  threads, against 1.4 to 1.9 h and 40 GB for a whole-die route), passed every project check and ended in SIGNOFF
-  PASS. Its three builds and what each fixed are in `runs/eco_full_scale.rst`.
-- Open: release 1.1 itself: `make signoff` from a clean checkout, which rebuilds release 1.0.2 and the ECO and
-  signs off both, and `signoff run --release` on the ECO configuration.
+- Closed: release 1.1 (`19d4b75`), the `FULL_SCALE` ECO (`eco/full_scale/`). It added 415 cells with no start
+  cell moved, routed them in a window with every other wire held (13.7 min and 15.9 GB at 8 threads in the release
+  run, against 1.4 to 1.9 h and 40 GB for a whole-die route), passed every project check and ended in SIGNOFF PASS,
+  `--release` included. Its builds and what each fixed are in `runs/eco_full_scale.rst`, the release in
+  `runs/release_1_1.rst`.
 - Open: a register reset at offset 0 of a sequence-store write rewrites sequence word 0, in release 1.0.2's RTL and
   1.1's, where the interface keeps the store's contents. `eco/full_scale/tb_word0_check.patch` holds the check,
   and `make eco-known-miss`, which passes only while the check fails, showed it failing
@@ -107,7 +111,8 @@ configuration has an open sign-off item.
   accepted, while the register block (1.0.2 and 1.1) counts it from the first of the two, and answers SLVERR at a
   core register when a core reset starts in between. The interface now gives the register block's rule, and the
   1.1 bench checks both halves (`test=reset`); a copy of the RTL that follows the old rule fails that step. Release
-  1.0.2's bench has no such step, and the recorded ECO sign-off at `6b5e066` ran the bench before it.
+  1.0.2's bench has no such step. The recorded ECO sign-off at `6b5e066` ran the bench before it; the release run
+  at `19d4b75` ran it.
 - The ECO's closure chooses its swaps on an extraction that misses the wires of the new flops' pins and nets (bare
   brackets in their names, escaped only from `eco-final` on).
 

@@ -180,4 +180,11 @@ What was not run
 - Release 1.0.2's stages in the release clone were built at ``4d23802`` under the keys that ``19d4b75`` still
   gives, not again at ``19d4b75``.
 - Every build compared ran on hosts with one fingerprint (``build/flow/host.log``).
-- CI was not run by hand at ``19d4b75``; its last hand-run time is from ``c2d56b7`` (741 s alone).
+
+CI
+--
+
+``.ci/run`` in a fresh clone of ``bf8b12a`` with an empty HOME, nothing else running, passed in 1,113 s (18.5
+min), 3,861 s of CPU at 366%. The same steps at ``c2d56b7`` took 741 s and 2,656 s of CPU. The host was slower:
+the single-threaded synthesis took 283 s of CPU there, against 194 s in the release clone's build at ``4d23802``.
+The flow from synthesis to placement, 14.5 min of it, is the run's longest path.

@@ -98,8 +98,10 @@ configuration has an open sign-off item.
   and `make eco-known-miss`, which passes only while the check fails, showed it failing
   in `test=reset` (`changed word 0: 42b696a55a000000, was 42b696a539caef7f`). The RTL is not fixed.
 - CI (`.ci/run`, `make -j 4 ci`), which also runs release 1.1's lock, design and bench groups on the patched RTL,
-  passed at `c2d56b7` on a fresh clone with an empty HOME in 741 s (12.4 min) with nothing else running, within
-  the requirements' aim of 20 minutes. Runs that shared the machine took 1,378 s (`8405f78`).
+  passed at `bf8b12a` on a fresh clone with an empty HOME in 1,113 s (18.5 min) with nothing else running, within
+  the requirements' aim of 20 minutes. The host ran slower than before: that run's single-threaded synthesis took
+  283 s of CPU, against 194 s for the same synthesis in the release clone's build, and the whole run 3,861 s of
+  CPU against 2,656 s at `c2d56b7`, where it took 741 s (12.4 min). The flow to placement is its longest path.
 
 ## Known weaknesses
 

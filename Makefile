@@ -11,8 +11,9 @@ include tb/bench.mk
 include tb/four_state.mk
 include flow/Makefile
 include eco/full_scale/eco.mk
+include eco/store_reset/eco.mk
 
-.PHONY: help model cases check-cases signoff-ci signoff-ci-eco signoff-early ci signoff
+.PHONY: help model cases check-cases signoff-ci signoff-ci-eco signoff-ci-eco2 signoff-early ci signoff
 
 help:
 	@echo "make ci            CI: model, vectors, sign-off of lock, design, bench, mutants and coverage, flow to"
@@ -24,6 +25,7 @@ help:
 	@echo "make check-views   the views against the final database and the files that sign-off reads"
 	@echo "make views-commit  copy the LEF and Liberty views into views/ for a commit"
 	@echo "make signoff       every result from a clean checkout, the views, the final checks and the sign-off command"
+	@echo "make eco2-final    release 1.2's final database, the store reset ECO on release 1.1's"
 
 # Model self-checks
 model:
@@ -46,12 +48,16 @@ check-cases:
 signoff-ci:
 	signoff run $(CONFIG) -j $(NUM_CORES) --out build/signoff/ci --only lock,design,bench,mutants,coverage
 
-# Release 1.1's bench on its patched RTL
+# Release 1.1's bench on its patched RTL, which make signoff runs in full
 signoff-ci-eco: eco-design
 	signoff run signoff/heron_cec_eco.toml -j $(NUM_CORES) --out build/signoff/ci_eco --only lock,design,bench
 
-ci: model check-cases bench-or signoff-ci signoff-ci-eco check check-selftest check-clock-tree-selftest scan-sim four-state \
-	four-state-selftest
+# Release 1.2's bench on its patched RTL
+signoff-ci-eco2: eco2-design
+	signoff run $(ECO2_CONFIG) -j $(NUM_CORES) --out build/signoff/ci_eco2 --only lock,design,bench
+
+ci: model check-cases bench-or signoff-ci signoff-ci-eco2 eco2-store-cuts eco2-store-cuts-selftest check check-selftest \
+	check-clock-tree-selftest scan-sim four-state four-state-selftest
 
 # Clock insertion and skew over every register and macro clock pin, at SS and FF
 CLOCK_TREE_ODB ?= $(RESULTS)/4_cts.odb
@@ -88,23 +94,23 @@ runs/heron_cec_placed.png: image
 runs/heron_cec_routed.png: routed-image
 	convert $(WORK)/heron_cec_routed.png -resize 600x -colors 32 $@
 
-# Hand-off views of release 1.1's final database, the FULL_SCALE ECO on release 1.0.2's (eco/full_scale/eco.mk).
+# Hand-off views of release 1.2's final database, the store reset ECO on release 1.1's (eco/store_reset/eco.mk).
 # Each Liberty corner is written in a session of its own, since with several corners loaded the fast view takes the
 # slow clock-to-output.
 VIEWS := build/views
 VIEW_CORNERS := SS TT FF
-FINAL_ODB := $(FULL_SCALE_ODB)
+FINAL_ODB := $(STORE_RESET_ODB)
 
 # The views are written again only when the database or their own scripts and constraints change
-VIEWS_KEY := $(call hash,<(echo $(ECO_FINAL_KEY)) flow/scripts/write_views.tcl flow/scripts/stamp_views.py \
+VIEWS_KEY := $(call hash,<(echo $(ECO2_FINAL_KEY)) flow/scripts/write_views.tcl flow/scripts/stamp_views.py \
 	flow/constraints/heron_cec_func.sdc flow/constraints/heron_cec_shift.sdc)
 
 .PHONY: views
 views: $(VIEWS)/views-$(VIEWS_KEY)
 
-$(VIEWS)/views-$(VIEWS_KEY): $(ECO_STEPS)/final-$(ECO_FINAL_KEY)
+$(VIEWS)/views-$(VIEWS_KEY): $(ECO2_STEPS)/final-$(ECO2_FINAL_KEY)
 	@rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	cp $(FULL_SCALE_RESULTS)/6_final.gds $(VIEWS)/heron_cec.gds
+	cp $(STORE_RESET_RESULTS)/6_final.gds $(VIEWS)/heron_cec.gds
 	@for view in netlist lef spef; do \
 		HERON_VIEW=$$view HERON_VIEWS=$(VIEWS) HERON_ODB=$(FINAL_ODB) \
 			$(OPENROAD) -exit flow/scripts/write_views.tcl > $(VIEWS)/$$view.log 2>&1 \
@@ -137,7 +143,7 @@ $(VIEWS)/views-$(VIEWS_KEY): $(ECO_STEPS)/final-$(ECO_FINAL_KEY)
 # views were written from, which changes only when the layout does. It named the last commit under rtl/ and flow/
 # before (a change to a script that no stage reads changed every rebuilt header), and then the stage keys (a fix to
 # a stage script that left its database byte-equal changed them too).
-VIEWS_BUILT = make views on release 1.1's final database, sha1 $$(sha1sum $(FINAL_ODB) | cut -c1-20)
+VIEWS_BUILT = make views on release 1.2's final database, sha1 $$(sha1sum $(FINAL_ODB) | cut -c1-20)
 
 # Commit-ready copies of the LEF and Liberty views, header included
 .PHONY: views-commit
@@ -154,7 +160,7 @@ views-commit:
 VIEWS_CHECK := $(VIEWS)/check
 VIEWS_TIMING := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK)/timing_$(corner).json)
 VIEWS_SIGNOFF_REPORT ?=
-VIEWS_CHECK_ARGS = --views $(1) --timing $(VIEWS_CHECK) --config $(ECO_CONFIG) \
+VIEWS_CHECK_ARGS = --views $(1) --timing $(VIEWS_CHECK) --config $(ECO2_CONFIG) \
 	$(if $(VIEWS_SIGNOFF_REPORT),--signoff-report $(VIEWS_SIGNOFF_REPORT))
 VIEWS_SELFTEST := build/views_selftest
 VIEWS_SELFTEST_CASES := move_pin:lef.pin.shape drop_pin:lef.pins scale_arc:liberty.SS.setup slow_fast:liberty.FF.setup \
@@ -196,7 +202,7 @@ check-views-selftest: $(VIEWS_TIMING)
 
 pin-table:
 	$(OPENROAD) -python -exit flow/scripts/pin_table.py --odb $(FINAL_ODB) --out doc/integration_pins.rst \
-		--built "release 1.1's final database, sha1 $$(sha1sum $(FINAL_ODB) | cut -c1-20)"
+		--built "release 1.2's final database, sha1 $$(sha1sum $(FINAL_ODB) | cut -c1-20)"
 
 # Leakage at SS, which sign-off does not record, and at TT beside sign-off's figure
 leakage:
@@ -209,14 +215,15 @@ leakage:
 
 # The project's own checks on the final database, each run to its end so that every miss shows
 FINAL_CHECKS := check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan \
-	check-final-four-state check-final-four-state-netlist check-final-start-bench check-views check-spine
+	check-final-four-state check-final-four-state-netlist check-final-start-bench check-views check-spine eco2-store-cuts
 FINAL_SELFTESTS := check-selftest check-clock-tree-selftest check-central-network-selftest four-state-selftest \
-	check-final-four-state-netlist-selftest check-views-selftest check-spine-selftest
+	check-final-four-state-netlist-selftest check-views-selftest check-spine-selftest eco2-extracted-selftest \
+	eco2-store-cuts-selftest
 
 .PHONY: signoff final-checks check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan \
 	check-final-four-state check-final-four-state-netlist check-final-four-state-netlist-selftest check-final-start-bench
 
-check-final-floorplan: eco-final
+check-final-floorplan: eco2-final
 	$(OPENROAD) -python -exit $(FLOW)/scripts/check_floorplan.py \
 		--odb $(FINAL_ODB) --floorplan $(WORK)/floorplan/floorplan.json --config $(FLOW)/config.mk
 
@@ -226,27 +233,28 @@ check-final-clock-tree: views
 check-final-central-network: views
 	$(MAKE) check-central-network CENTRAL_ODB=$(FINAL_ODB) CENTRAL_SPEF=$(VIEWS)/heron_cec.spef
 
-# The chains' lengths after the ECO's splices, from its placement log
-check-final-scan: eco-final
+# The chains' lengths after release 1.1's splices, from its placement log; release 1.2 adds no flop
+check-final-scan: eco2-final
 	$(MAKE) scan-sim-selftest SCAN_ODB=$(FINAL_ODB) 'scan_lengths=$(ECO_SCAN_LENGTHS)'
 
-# Release 1.0.2's bench on release 1.1's netlist, whose ID and 0x034 are its only expected differences
+# Release 1.0.2's bench on release 1.2's netlist, whose ID and 0x034 are its only expected differences
 check-final-start-bench: views
 	$(MAKE) --no-print-directory -f eco/full_scale/start_bench.mk start-bench START_BENCH_NETLIST=$(VIEWS)/heron_cec.v \
-		START_BENCH_OUT=build/start_bench START_BENCH_EXPECT=eco/full_scale/start_bench_expected.txt
+		START_BENCH_OUT=build/start_bench START_BENCH_EXPECT=eco/store_reset/start_bench_expected.txt \
+		START_BENCH_JUDGE=eco/store_reset/start_bench_judge.py
 
-# The four-state run on release 1.1's RTL, with its bench reading the new ID
-check-final-four-state: eco-sources
-	$(MAKE) four-state 'BENCH_RTL=$(ECO_RTL)' FOUR_STATE_TB=$(ECO_SRC)/tb/heron_four_state_tb.sv FOUR_STATE_BUILD=build/four_state_1_1
+# The four-state run on release 1.2's RTL, with its bench reading the new ID
+check-final-four-state: eco2-sources
+	$(MAKE) four-state 'BENCH_RTL=$(ECO2_RTL)' FOUR_STATE_TB=$(ECO2_SRC)/tb/heron_four_state_tb.sv FOUR_STATE_BUILD=build/four_state_1_2
 
-# The four-state run on release 1.1's gate netlist, with the ports that are unknown there by design listed
-FOUR_STATE_NETLIST_ARGS = FSN_NETLIST=$(VIEWS)/heron_cec.v FSN_TB=$(ECO_SRC)/tb/heron_four_state_tb.sv \
+# The four-state run on release 1.2's gate netlist, with the ports that are unknown there by design listed
+FOUR_STATE_NETLIST_ARGS = FSN_NETLIST=$(VIEWS)/heron_cec.v FSN_TB=$(ECO2_SRC)/tb/heron_four_state_tb.sv \
 	FSN_OUT=build/four_state_netlist
 
-check-final-four-state-netlist: views eco-sources
+check-final-four-state-netlist: views eco2-sources
 	$(MAKE) --no-print-directory -f eco/full_scale/four_state_netlist.mk four-state-netlist $(FOUR_STATE_NETLIST_ARGS)
 
-check-final-four-state-netlist-selftest: views eco-sources
+check-final-four-state-netlist-selftest: views eco2-sources
 	$(MAKE) --no-print-directory -f eco/full_scale/four_state_netlist.mk four-state-netlist-selftest \
 		$(FOUR_STATE_NETLIST_ARGS)
 
@@ -254,13 +262,13 @@ check-final-four-state-netlist-selftest: views eco-sources
 SPINE_ODB ?= $(FINAL_ODB)
 
 .PHONY: check-spine check-spine-selftest
-check-spine: eco-final
+check-spine: eco2-final
 	$(OPENROAD) -python -exit $(FLOW)/scripts/check_spine.py --odb $(SPINE_ODB) --config $(FLOW)/config.mk \
 		| tee build/spine.log | grep -E "^(FAIL|spine:)"; \
 	grep -q "^spine: PASS" build/spine.log
 
 # A copy whose longest spine net is redrawn on M5 without its rule must fail the check, on that net's layers and rule
-check-spine-selftest: eco-final
+check-spine-selftest: eco2-final
 	@mkdir -p build/spine_selftest
 	$(OPENROAD) -python -exit $(FLOW)/scripts/damage_spine.py $(SPINE_ODB) build/spine_selftest/lowered.odb \
 		$(FLOW)/config.mk > build/spine_selftest/damage.log 2>&1 || { tail -20 build/spine_selftest/damage.log; exit 1; }
@@ -285,19 +293,22 @@ final-checks: eco
 	if [ -n "$$failed" ]; then echo "final checks: FAILED$$failed"; exit 1; fi; \
 	echo "final checks: all passed"
 
-# Every result from the committed files: release 1.0.2's database and its sign-off, release 1.1's ECO on it with its
-# views, the project's own checks on it and its sign-off. The checks run beside the first sign-off run, each on
-# NUM_CORES, and make fails at the end if any of them missed. The final checks' make is called by name, not as
-# $(MAKE): make -n runs every recipe line that holds $(MAKE), and this line also starts both sign-off runs.
+# Every result from the committed files: release 1.0.2's database and its sign-off, release 1.1's ECO on it and
+# its sign-off, release 1.2's ECO on 1.1's with its views, the project's own checks on it and its sign-off. The
+# checks run beside the first sign-off run, each on NUM_CORES, and make fails at the end if any of them missed. The
+# final checks' make is called by name, not as $(MAKE): make -n runs every recipe line that holds $(MAKE), and this
+# line also starts the sign-off runs.
 ECO_CONFIG := signoff/heron_cec_eco.toml
+ECO2_CONFIG := signoff/heron_cec_eco2.toml
 
-signoff: eco views eco-design eco-resynth
+signoff: eco views eco-design eco-resynth eco2-design eco2-resynth
 	@status=0; \
 	make --no-print-directory final-checks > build/final_checks.log 2>&1 & checks=$$!; \
 	signoff run $(CONFIG) -j $(NUM_CORES) --record || status=1; \
 	wait $$checks || status=1; \
 	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --record || status=1; \
-	grep -E "^(final checks|check|clock tree|central|scan|four-state|views|FAIL|PASS|FIGURE|SCAN|FOUR-STATE)" build/final_checks.log; \
+	signoff run $(ECO2_CONFIG) -j $(NUM_CORES) --record || status=1; \
+	grep -E "^(final checks|check|clock tree|central|scan|four-state|views|eco2|FAIL|PASS|FIGURE|SCAN|FOUR-STATE)" build/final_checks.log; \
 	exit $$status
 
 # Central network: no exception names it, zero overflow on M2 to M7, positive setup slack at SS

@@ -372,3 +372,67 @@ the resynthesis'. The hook-up now takes idle as ``engine[0]`` without ``engine[2
      - The case list in the plan's Tests adds each limit alone on I and Q, the values just inside, a bin with
        both components at a limit, idle cycles after a slot of limit bins, and garbage while ``word_valid`` is low.
      - ``test=full_scale``; ECO sign-off ``mutants``
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for keeping the sequence store through a reset (Release 1.2 in the specification) was read against the
+requirements, the interface, release 1.1's RTL and final netlist and the proposed 1.2 RTL by a reviewer who had no
+part in it. The reviewer built a harness of the real register block, store port, descrambler and reset registers,
+wired as the top level wires them, and cut 24,480 store writes and reads with a register reset, a core reset, both,
+and each 6 cycles ahead of the other, at 36 ``clk`` offsets, idle and at each of 16 slot phases, on words 490, 491,
+0 and 1, comparing the whole store after each cut. On release 1.1's RTL the port wrote 295 times while its reset
+was high, every time to word 0; on the 1.2 RTL it wrote none, and 1.77 million descrambler reads returned the right
+word. A check of the rewired netlist cones, with cell functions from the ASAP7 Liberty files, found the write,
+enable and ``read_pending`` inputs of both macros equal to the 1.2 RTL in every state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The word-0 fault of releases 1.0 to 1.1. A register reset whose edge ``E`` falls in the first ``STORE`` cycle
+       of a write to word 490, with no descrambler read of macro 0: the register block clears ``sequence_word`` at
+       ``E``, and the port, still in ``STORE``, writes the merged word (490's old upper half and the new lower half)
+       to word 0. Writes to odd words, and a ``STORE`` granted after waiting for the descrambler, land in word 0 too.
+     - serious
+     - The port writes only while ``port_reset`` is low (the plan's fix), in the RTL and in the netlist.
+     - ``test=reset`` (word 0 and the whole store after each cut); ``make eco2-store-cuts``; the planted fault
+       ``store_write_in_reset`` in the ECO's sign-off (``bench``) and in ``make eco2-store-cuts-selftest``; ECO
+       sign-off ``equiv``
+   * - R2-2
+     - The planned cuts did not say that a symbol runs. Without descrambler reads the port moves in step with
+       ``s_axil_aclk`` and ``E`` is always an ``s_axil_aclk`` edge, so the cuts meet the port only in ``IDLE``,
+       ``FETCH_WAIT`` and the first ``STORE`` cycle. A wrong fix that only keeps ``MERGE`` from entering ``STORE``
+       once the first reset flop is high passes every idle cut, yet corrupts word 0 in 18 cuts beside a symbol.
+     - major
+     - The reviewer's harness joins the project as ``make eco2-store-cuts``. It cuts accesses beside a running
+       symbol at each slot phase, on words of both macros, and fails unless every port state of the plan's table
+       is met. Its selftest plants both the 1.1 write and the wrong fix, and each must fail.
+     - ``make eco2-store-cuts`` and its selftest, in CI and in the final checks
+   * - R2-3
+     - The plan had the port leave reset one ``s_axil_aclk`` edge after the register block (it is one ``clk``
+       edge, and the first request comes three ``clk`` edges later), two breakdowns of the reset length that
+       disagreed, and 46 request field registers where there are 47.
+     - minor
+     - Corrected; the minimum reset lengths are those of Clocks, resets and modes.
+     - ``make eco2-store-cuts`` prints the release cycles
+   * - R2-4
+     - The interface still gave ``ID`` as 0x4845_0002 and said nothing of a store write cut by a reset.
+     - minor
+     - The interface gives 0x4845_0003 and, under Resets, that a cut write leaves its word old or new and every
+       other word as it was.
+     - ``test=reset``; ``make eco2-store-cuts``
+   * - R2-5
+     - The plan's first ``ID`` change moved ``eco__691_``'s pin B to the old D and left 1.1's ``eco__690_`` and
+       ``eco__688_`` driving nothing. The reviewer proposed removing them.
+     - minor
+     - The first build of the plan also failed on it, since the window route cannot wire a net with no load. The
+       change now ties ``eco__690_``'s pin B to its pin A's net, so that the NOR2 passes the old D on and every cell
+       keeps a load. No cell is removed.
+     - ECO sign-off ``equiv``, ``routing`` and ``frozen``

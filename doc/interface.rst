@@ -246,7 +246,7 @@ set.
      - ``ID``
      - R
      - register
-     - 0x4845_0002 from release 1.1 (0x4845_0001 in releases 1.0 to 1.0.2)
+     - 0x4845_0003 from release 1.2 (0x4845_0002 in release 1.1, 0x4845_0001 in releases 1.0 to 1.0.2)
    * - 0x004
      - ``CONFIG``
      - RW, staged
@@ -444,7 +444,10 @@ Resets
 Both resets are active low and synchronous. ``rst_n`` resets the core (``clk`` domain) and must be held low for at
 least 16 ``clk`` cycles. ``s_axil_aresetn`` resets the register block, the sequence store's access port and its
 handshake, and must be held low for at least 8 ``s_axil_aclk`` cycles. Either reset may come alone, at any time. The
-SRAM contents are kept.
+SRAM contents are kept. A store write that either reset or both cut, in any cycle, leaves its word with exactly the
+old or the new value and every other word as it was, and a cut store read changes no word. The first store access
+after the reset completes normally. Releases 1.0 to 1.1 could instead write the cut write's data into word 0 when
+``s_axil_aresetn`` came in the cycle that the SRAM write was due.
 
 .. list-table::
    :header-rows: 1

@@ -781,3 +781,150 @@ frame cycle has limit bins followed by idle cycles (the count must not move, whi
 clock), ``CLEAR`` in mid-symbol and at the edge of a count, both halves run to 0xFFFF, ``bins`` taken through
 0xFFFE before a cycle of three limit bins, a read during core reset and the first read after it, and a write to
 0x034. The start release's bench runs on the ECO netlist too, with ``ID`` and 0x034 as its expected differences.
+
+Release 1.2: the sequence store through a reset
+-----------------------------------------------
+
+Release 1.2 keeps every word of the sequence store through a register reset, a core reset or both, and reads
+``ID`` as 0x4845_0003. It is built as a functional ECO on release 1.1's final database (sha1 307abef79079, the
+one that ``signoff/heron_cec_eco.toml`` reads), as release 1.1 was built on 1.0.2's. The RTL, flow and constraints
+on main keep building release 1.0.2, and ``eco/full_scale/`` keeps building release 1.1; the 1.2 RTL and bench
+changes are patches in ``eco/store_reset/`` that make applies after 1.1's to a copy in the build folder. This
+section is the plan.
+
+The fault
+~~~~~~~~~
+
+A register reset at the wrong cycle of a store write rewrites word 0 of the store with the cut write's data. Call
+``E`` the ``clk`` edge at which the register block first acts on its reset: ``s_axil_aresetn`` low is registered
+at one ``s_axil_aclk`` edge and distributed as ``axil_reset`` at the next, and the register block's first edge in
+reset comes one ``s_axil_aclk`` cycle (two ``clk`` cycles) after that. At ``E`` the register block clears
+``sequence_request``, ``sequence_word``, ``sequence_half``, ``sequence_write``, ``sequence_write_data`` and
+``sequence_strobe``. The store's port takes its reset from ``axil_reset`` through ``heron_reset_register`` on
+``clk``, two ``clk`` edges, so ``port_reset`` also rises at ``E``; but the port's state machine acts on it one edge
+later, at ``E + 1``. In the ``clk`` cycle from ``E`` to ``E + 1`` the port still runs on the cleared fields:
+
+.. list-table:: A register reset against the port, release 1.1
+   :header-rows: 1
+
+   * - Port state from ``E`` to ``E + 1``
+     - What it does in that cycle
+     - Result
+   * - ``STORE``, not yielding to the descrambler
+     - writes ``merged_word`` (the cut write's merged word) at ``request_word`` = 0: macro 0, address 0
+     - word 0 takes the cut write's data: the fault
+   * - ``FETCH``, not yielding
+     - reads word 0 into the macro's read register
+     - harmless: the port is reset at ``E + 1`` and never uses it
+   * - ``IDLE`` with ``request_seen`` = 1 (the cleared ``sequence_request`` now differs)
+     - would start a fetch at ``E + 1``
+     - none: the reset wins at ``E + 1`` and clears ``request_seen``; no access starts
+   * - ``FETCH_WAIT``, ``MERGE``, or ``FETCH`` and ``STORE`` yielding
+     - no port access
+     - none
+   * - any state, edges up to ``E``
+     - runs on the request's own fields
+     - a store write granted at or before ``E`` completes: the word ends new
+
+A core reset (``rst_n``) touches neither the register block's request nor the port: it stops the descrambler, whose
+reads then no longer make the port wait, and the access completes. Both resets together act as the register reset.
+After the reset ends, the register block's ``sequence_request`` and the port's ``request_seen`` and ``ack`` are all
+0. The port leaves reset one ``clk`` edge after the register block, and the register block's first request comes
+three ``clk`` edges after that, so the first access after the reset completes normally. The one fault is the write
+in the cycle from ``E`` to ``E + 1``. The bench case ``test=reset`` with the word-0 check (``make eco-known-miss``
+in release 1.1) shows it at a write to word 490: word 0 ends ``42b696a55a000000``, was ``42b696a539caef7f``.
+
+The fix
+~~~~~~~
+
+The port does not write while ``port_reset`` is high (``heron_sequence``: ``macro_write`` is ``porting``, in
+``STORE``, and not ``port_reset``). ``port_reset`` is high from ``E`` on, so the one bad write is the one removed;
+a write granted up to ``E`` still completes. The fix relies on the register block's clear and ``port_reset``
+rising at the same edge, which both resets' registers and the 2:1 clock fix; the bench checks the store word by
+word after a reset at each offset (Tests), which fails if either moves. The wrapper's read register still loads
+when its macro is enabled without a write, so in that cycle the port reads word 0 of the macro it names, as a
+``FETCH`` there does; the port never uses that read, and the descrambler's read data are registered before it
+lands. A register reset now leaves the word under a cut write old or new and every other word as it was.
+
+Holding the request's fields through the reset in the register block would remove the cause as well, but its 47
+field registers have the reset folded into their D logic, so that change would be about 50 new cells against 2.
+
+The minimum reset lengths stay as Clocks, resets and modes gives them, since the fix adds no register stage.
+
+The netlist change
+~~~~~~~~~~~~~~~~~~
+
+No register is added, removed or renamed. In release 1.1's final netlist the flops give only QN, so
+``u_sequence_reset.reset``'s QN net is not ``port_reset``, and synthesis recoded the port's state one-hot with
+``u_sequence.state[1]`` as ``STORE``. Each macro's write term reads ``STORE`` through one gate, whose output feeds
+both the macro's ``we_in`` and its wrapper's ``read_pending`` D pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Near (um)
+   * - New ``INVx1_ASAP7_75t_R`` ``eco2_port_reset``: ``u_sequence_reset.reset``'s QN net to the new net
+       ``eco2_net_port_reset``
+     - 1 new
+     - 138, 107 (the reset register)
+   * - New ``OR2x2_ASAP7_75t_R`` ``eco2_store_write``: ``u_sequence.state[1]``'s QN net (not ``STORE``) or
+       ``eco2_net_port_reset``, to the new net ``eco2_net_no_store_write``
+     - 1 new
+     - 134, 108 (the state register) to 111, 113 (the write gates)
+   * - Pin B of macro 0's write gate (``OR2x2`` ``_137268_``) and of macro 1's (``OR3x1`` ``_127931_``) moves
+       from ``u_sequence.state[1]``'s QN net to ``eco2_net_no_store_write``
+     - rewired
+     - 111, 113
+   * - ``ID``: in 1.1's hook-up for ``s_axil_rdata[0]``'s D, ``eco__690_`` (``NOR2x1``) gives the old D and not a
+       read of 0x000. Its pin B moves from the read of 0x000 (``eco_net__340_``, which keeps its other load) to its
+       pin A's net, the old D inverted (``eco_net__339_``), so that it passes the old D on. A read of 0x000 then
+       keeps bit 0 of 0x4845_0001, and 1.1's hook-up still sets bit 1.
+     - rewired
+     - 148, 114
+
+``ID`` alone is a rewiring of placed cells, as a metal-only change would be. The reset fix is not: no placed cell
+gives ``STORE`` and not ``port_reset`` (``u_sequence.state[1]``'s QN net reaches no inverter), and the layout has no
+spare cells, so it is a base-layer ECO like 1.1's with 2 new cells. Moving ``eco__691_``'s pin B to the old D
+instead would leave the NOR2 driving a net with no load, which the window route cannot give a wire. The ECO's
+sign-off allows twice the plan's 2 cells (``cells_added`` at most 4), with ``cells_moved`` 0 and
+``cells_removed`` 0; closure may swap threshold voltages and adds no cell.
+
+Where the cells go, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new cell is seeded at the mean of its placed neighbours and put on the nearest span of fill or decap cells
+in a row that is wide enough, without moving any other cell; what is left of each fill or decap cell that it
+covers is filled again with fill of that cell's threshold voltage. There is no new flop, so no clock leaf or scan
+chain changes, and ``clock_tree`` is kept without exceptions. The new objects' names have no brackets, so the
+closure's extraction reads their nets under the same names as the database, which release 1.1's closure did not
+for its new flops' nets.
+
+Route and what stays
+~~~~~~~~~~~~~~~~~~~~
+
+The changed nets (the two new nets, the QN nets that gain a pin or lose two, and the two nets of the NOR2's pin B)
+are routed in a window with every other wire held, by release 1.1's
+window route (``eco/full_scale/route_rounds.sh``), with the start database as release 1.1's final database. Closure,
+fill, the final report and GDS follow as in 1.1. The ECO's sign-off keeps ``ports``, ``pins``, ``pin_order``,
+``outline``, ``placement`` and ``clock_tree`` against release 1.1's final database.
+
+Tests
+~~~~~
+
+The bench adds the word-0 check to ``test=reset``'s register resets during store writes, compares the whole store
+with the bench's own copy after each cut access, and cuts store writes and store reads with a register reset, a
+core reset and both, at every ``clk`` offset through the access; the access after each reset must complete with the
+right data. The case that fails on release 1.1 is a register reset in ``STORE`` of a write to word 490. ``ID``
+reads 0x4845_0003.
+
+Without a running symbol the port moves in step with ``s_axil_aclk``, so cuts at the top level meet it only in
+``IDLE``, ``FETCH_WAIT`` and the first ``STORE`` cycle. ``make eco2-store-cuts`` therefore runs the register block,
+the store port, the descrambler and the three reset registers of the 1.2 RTL, wired as the top level wires them,
+and cuts 24,480 store writes and reads (register, core and both resets, and each 6 cycles ahead of the other, at 36
+``clk`` offsets, idle and at each of 16 slot phases, on words 490, 491, 0 and 1). It compares the whole store
+after each cut, checks every descrambler read, and fails unless each port state of the table above was met with a
+symbol running. Its selftest plants release 1.1's write and a fix that only keeps ``MERGE`` from entering
+``STORE`` once the first reset flop is high, and both must fail. Release 1.0.2's bench runs on the 1.2 netlist with
+``ID`` and 0x034 as its expected differences.

@@ -51,11 +51,4 @@ max = 900
 figure = "cells_moved"
 max = 0
 
-# Committed hand-off views, release 1.1's since the ECO; release 1.0.2's stand at its commit
-[[rebuilt]]
-committed = "views/heron_cec.lef"
-built = "build/views/heron_cec.lef"
-
-[[rebuilt]]
-committed = "views/heron_cec_*.lib"
-built = "build/views/heron_cec_*.lib"
+# The committed hand-off views are release 1.2's (signoff/heron_cec_eco2.toml); release 1.1's stand at 19d4b75

@@ -93,6 +93,10 @@ configuration has an open sign-off item.
   run, against 1.4 to 1.9 h and 40 GB for a whole-die route), passed every project check and ended in SIGNOFF PASS,
   `--release` included. Its builds and what each fixed are in `runs/eco_full_scale.rst`, the release in
   `runs/release_1_1.rst`.
+- Open, in progress: release 1.2 (`eco/store_reset/`, the specification's Release 1.2), which keeps the sequence
+  store through a reset and reads `ID` as 0x4845_0003, as a functional ECO of 2 cells on release 1.1's final
+  database. Its plan, review (`doc/design_review.rst`), RTL patch, flow and store-cut test have landed; its bench
+  patch, views and sign-off have not, and no figure of it is claimed yet.
 - Open: a register reset at offset 0 of a sequence-store write rewrites sequence word 0, in release 1.0.2's RTL and
   1.1's, where the interface keeps the store's contents. `eco/full_scale/tb_word0_check.patch` holds the check,
   and `make eco-known-miss`, which passes only while the check fails, showed it failing

@@ -209,8 +209,10 @@ $(ECO2_STEPS)/final-$(ECO2_FINAL_KEY): $(ECO2_STEPS)/close-$(ECO2_CLOSE_KEY)
 	@sha1sum $(STORE_RESET_ODB) | sed 's/^/eco2-final: /'
 	@touch $@
 
-# The README's picture of release 1.2, the ECO's cells in a colour of their own
+# The README's pictures of release 1.2: the whole die, and the new cells' corner of it (x 108 to 140 um, y 104 to
+# 116 um) with the new nets' wires, the ECO's cells in a colour of their own
 ECO2_IMAGE := build/eco2/heron_cec.png
+ECO2_DETAIL := build/eco2/heron_cec_detail.png
 
 eco2-image: $(ECO2_STEPS)/final-$(ECO2_FINAL_KEY)
 	HERON_ODB=$(STORE_RESET_ODB) HERON_IMAGE=$(ECO2_IMAGE) HERON_SPINE=1 HERON_RESOLUTION=0.36 HERON_ECO_PREFIX=eco2_ \
@@ -218,6 +220,11 @@ eco2-image: $(ECO2_STEPS)/final-$(ECO2_FINAL_KEY)
 		|| { tail -20 build/eco2/image.log; exit 1; }
 	@test -s $(ECO2_IMAGE) || { echo "eco2-image: no picture written"; exit 1; }
 	@grep "^image:" build/eco2/image.log
+	HERON_ODB=$(STORE_RESET_ODB) HERON_IMAGE=$(ECO2_DETAIL) HERON_AREA="108 104 140 116" HERON_RESOLUTION=0.04 \
+		HERON_ECO_PREFIX=eco2_ QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(ECO2_DIR)/detail_image.tcl \
+		> build/eco2/image_detail.log 2>&1 || { tail -20 build/eco2/image_detail.log; exit 1; }
+	@test -s $(ECO2_DETAIL) || { echo "eco2-image: no detail picture written"; exit 1; }
+	@grep "^image:" build/eco2/image_detail.log
 
 # Store cuts: the register block, the store port, the descrambler and the reset registers of the 1.2 RTL, wired as
 # the top level wires them, with register, core and both resets at every clk offset of a store write and read,

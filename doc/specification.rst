@@ -905,9 +905,10 @@ Route and what stays
 ~~~~~~~~~~~~~~~~~~~~
 
 The changed nets (the two new nets, the QN nets that gain a pin or lose two, and the two nets of the NOR2's pin B)
-are routed in a window with every other wire held, by release 1.1's
-window route (``eco/full_scale/route_rounds.sh``), with the start database as release 1.1's final database. Closure,
-fill, the final report and GDS follow as in 1.1. The ECO's sign-off keeps ``ports``, ``pins``, ``pin_order``,
+are routed in a window with every other wire held, by release 1.1's window route
+(``eco/full_scale/route_rounds.sh``), with the start database as release 1.1's final database. The window drops
+every cell that it does not wholly hold, so its margin is 40 um, which holds both sequence macros whole; with 1.1's
+10 um the first build routed M2 over them. Closure, fill, the final report and GDS follow as in 1.1. The ECO's sign-off keeps ``ports``, ``pins``, ``pin_order``,
 ``outline``, ``placement`` and ``clock_tree`` against release 1.1's final database.
 
 Tests

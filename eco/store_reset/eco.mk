@@ -89,11 +89,15 @@ $(ECO2_STEPS)/place-$(ECO2_PLACE_KEY): $(ECO2_STEPS)/netlist-$(ECO2_NETLIST_KEY)
 	@grep "^eco place:" $(dir $(ECO2_PLACED_ODB))/place.log
 	@touch $@
 
-# Route the changed nets in a window with every other wire held, by release 1.1's window route
+# Route the changed nets in a window with every other wire held, by release 1.1's window route. The window drops
+# every cell that it does not wholly hold, so a 10 um margin cut both sequence macros and let M2 run over them; a
+# 40 um margin holds both.
 ECO2_ROUTE := build/eco2/route
 ECO2_ROUTED_ODB := $(ECO2_ROUTE)/eco_routed.odb
 ECO2_ROUTE_ALSO := $(wildcard $(ECO2_DIR)/route_also.txt)
-ECO2_ROUTE_KEY := $(call eco_hash,<(echo $(ECO2_PLACE_KEY) 4 10 $(call eco_config_value,HERON_ECO_ROUTE_ITERATIONS)) \
+ECO2_WINDOW_ARGS := --margin 40
+ECO2_ROUTE_KEY := $(call eco_hash,<(echo $(ECO2_PLACE_KEY) 4 10 $(call eco_config_value,HERON_ECO_ROUTE_ITERATIONS) \
+	$(ECO2_WINDOW_ARGS)) \
 	$(addprefix $(ECO_DIR)/,route_window.py route.tcl route_rounds.sh route_copy.py) \
 	<(grep "^export HERON_SPINE_DRIVERS" flow/config.mk) $(ECO2_ROUTE_ALSO))
 
@@ -102,7 +106,7 @@ eco2-route: $(ECO2_STEPS)/route-$(ECO2_ROUTE_KEY)
 $(ECO2_STEPS)/route-$(ECO2_ROUTE_KEY): $(ECO2_STEPS)/place-$(ECO2_PLACE_KEY)
 	@rm -f $(ECO2_STEPS)/route-* && rm -rf $(ECO2_ROUTE) && mkdir -p $(ECO2_ROUTE)
 	HERON_ECO_LEFS="$(ECO_LEFS)" HERON_ECO_SPINE_DRIVERS="$(ECO_SPINE_DRIVERS)" HERON_ECO_ALSO="$(ECO2_ROUTE_ALSO)" \
-		$(ECO_DIR)/route_rounds.sh $(ECO2_START_ODB) $(ECO2_PLACED_ODB) $(ECO2_ROUTE) \
+		HERON_ECO_WINDOW_ARGS="$(ECO2_WINDOW_ARGS)" $(ECO_DIR)/route_rounds.sh $(ECO2_START_ODB) $(ECO2_PLACED_ODB) $(ECO2_ROUTE) \
 		$(or $(NUM_CORES),8) 4 10 $(call eco_config_value,HERON_ECO_ROUTE_ITERATIONS)
 	@touch $@
 

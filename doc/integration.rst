@@ -14,6 +14,24 @@ NUM_CORES=8`` in a clean checkout of ``627cafa`` then ran the project's checks a
 same database, which ended in SIGNOFF PASS. Release 1.0.1's figures are in ``release_1_0_1.rst`` and 1.0's in
 ``closing_pass.rst``.
 
+Release 1.2
+-----------
+
+Release 1.2 is an ECO of two cells on release 1.1's layout (see the release notes). For the chip it changes only
+this:
+
+- Ports, pins, outline, power grid, scan chains and the LEF's geometry are unchanged.
+- The timing views are written again from the ECO's database; no Liberty figure moved by more than 0.07 ps.
+- ``ID`` reads 0x4845_0003.
+- A store write or read that ``s_axil_aresetn``, ``rst_n`` or both cut, in any cycle, leaves every word of the
+  sequence store as the interface states (under Resets). Releases 1.0 to 1.1 could write the cut write's data into
+  word 0, so firmware that resets the register block during a sequence load on those releases should reload word 0.
+
+The committed views are release 1.2's, from the build of ``df9cc8b``, which ended in SIGNOFF PASS and passed the
+project's checks (``eco_store_reset.rst`` in the run records). These figures of it are within 0.2 ps and 0.01 mW of
+1.1's: setup +13.5 ps at SS, hold +6.4 ps at FF, clock insertion 318.5 ps and skew 53.3 ps
+at SS, 105.63 mW on the workload. Its release runs are not recorded yet.
+
 Release 1.1
 -----------
 
@@ -29,7 +47,7 @@ Release 1.1 is an ECO on release 1.0.2's layout (see the release notes). For the
   chain's last flop drives it, and scan flops have no reset. It carries meaning in shift mode only; the chip should
   not read it, or let its unknown value spread, in function mode. Every other output is known after reset.
 
-The committed views are release 1.1's. Release 1.1 is commit ``19d4b75``: in a clean checkout of it, ``make
+Release 1.1's views are at ``19d4b75``, which is release 1.1: in a clean checkout of it, ``make
 signoff NUM_CORES=8`` rebuilt the ECO's database byte-equal to the one the views were written from, passed the
 project's checks and signed off both releases, and ``signoff run --release`` on the ECO's configuration ended in
 SIGNOFF PASS (``release_1_1.rst`` in the run records). Its timing, slew, clock-tree and power figures are within a

@@ -1,6 +1,66 @@
 Heron-CEC release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 keeps every word of the sequence store through a register reset, a core reset or both, and reads
+``ID`` as 0x4845_0003 (Resets in the interface). In releases 1.0 to 1.1 a register reset whose first edge met the
+store write's SRAM cycle wrote the cut write's data into word 0. The store port now takes no SRAM write while its
+reset is high. It is a functional ECO on release 1.1's final database, built by ``eco/store_reset/eco.mk``: the
+RTL and bench changes are patches applied after 1.1's to a copy, 2 cells go onto fill next to the store port's
+registers with no start cell moved, 3 pins are rewired (``ID`` among them), and the changed nets are routed by 1.1's
+window route with every other wire held. The runs are recorded in ``eco_store_reset.rst`` in the run records.
+
+The build of ``df9cc8b`` ended in SIGNOFF PASS for ``signoff/heron_cec_eco2.toml`` (31 groups) and passed the
+project's final checks. Its release runs (``--release``, and ``make signoff`` in a clean checkout) are not recorded
+yet. Figures from that build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.1
+   * - Setup slack (func, SS)
+     - +13.5 ps
+     - +13.3 ps
+   * - Hold slack (FF)
+     - +6.4 ps
+     - +6.4 ps
+   * - Clock insertion and skew, SS and FF
+     - 318.5 and 53.3 ps, 218.7 and 38.7 ps
+     - the same
+   * - Placed cells, utilization
+     - 93,953, 46.5%
+     - 93,951, 46.5%
+   * - Workload power at TT
+     - 105.63 mW
+     - 105.63 mW
+   * - Cells added, moved, removed by the ECO
+     - 2, 0, 0 (12 nets routed again)
+     - 415, 0, 0
+   * - Mutants (all, control), coverage
+     - 28 of 30, 18 of 20; 92.8% lines and branches
+     - the same
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- No port, pin, outline, power-grid or scan change; the LEF differs from 1.1's only in its header, and no Liberty
+  figure moved by more than 0.07 ps.
+- ``ID`` reads 0x4845_0003.
+- A store write cut by either reset, in any cycle, leaves its word old or new and every other word as it was, and
+  the first store access after the reset completes. On releases 1.0 to 1.1, reload word 0 after a register reset
+  during a sequence load.
+
+Build
+~~~~~
+
+- ``make signoff`` now also builds release 1.2 and runs its sign-off after release 1.1's; the views and the final
+  checks are release 1.2's. CI runs release 1.2's lock, design and bench groups and ``make eco2-store-cuts``.
+- Release 1.1's configuration no longer compares the committed views, which are 1.2's.
+
 Release 1.1
 -----------
 
@@ -73,7 +133,7 @@ Known problem
 
 A register reset (``s_axil_aresetn``) at offset 0 of a sequence-store write rewrites sequence word 0, in 1.0.2 and
 in 1.1, where the interface keeps the store's contents. The check is in ``eco/full_scale/tb_word0_check.patch``
-and fails; the RTL is not fixed.
+and fails on 1.1's RTL. Release 1.2 fixes it.
 
 After release 1.0.2
 -------------------

@@ -373,3 +373,27 @@ has a record in this folder.
      - 0 router markers, 0 beyond a stock block's, LVS clean
      - 93,951 cells (46.5%)
      - ``release_1_1.rst``
+   * - Release 1.2 ECO, first build: ``eco2-final`` with a 10 um route window; ``signoff run --only
+       logic,layout,decks,timing,goals --out build/signoff/eco2_layout``
+     - ``b4dc59c``
+     - 2 cells on fill; window route of 12 nets in one round (1.4 min, 5.5 GB); ``equiv``, ``rtl``, ``frozen``,
+       ``slack``, ``lvs``, ``drc`` pass; ``routing`` 3 shorts on M2 over the sequence macros, which the window
+       had cut
+     - +13.5 (sign-off)
+     - 0
+     - +6.4 (FF, sign-off)
+     - 0 in the window
+     - 0 router markers; 3 in sign-off's ``routing``
+     - 46.5% utilization
+     - ``eco_store_reset.rst``
+   * - Release 1.2 ECO, second build with a 40 um window: ``eco2-final``, ``make final-checks``, ``signoff run
+       signoff/heron_cec_eco2.toml -j 8 --record``
+     - ``df9cc8b``
+     - 12 nets routed in one round (41 s, 3.4 GB); final checks all pass; SIGNOFF PASS, 31 groups
+     - +13.5 (sign-off)
+     - 0
+     - +6.4 (FF, sign-off)
+     - 0 on M2 to M7
+     - 0 router markers, 0 beyond a stock block's, LVS clean
+     - 93,953 cells (46.5%)
+     - ``eco_store_reset.rst``

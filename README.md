@@ -114,7 +114,7 @@ has an open sign-off item.
 - Releases 1.0 to 1.1 keep the word-0 fault: `make eco-known-miss` still shows it failing on 1.1's RTL
   (`changed word 0: 42b696a55a000000, was 42b696a539caef7f`).
 - CI (`.ci/run`, `make -j 4 ci`) runs release 1.2's lock, design and bench groups on its patched RTL and `make
-  eco2-store-cuts` with its selftest; release 1.1's groups run in `make signoff`. @CI@ Before, with release 1.1's
+  eco2-store-cuts` with its selftest; release 1.1's groups run in `make signoff`. Its first run on a fresh clone, at `df9cc8b`, had not ended when this line was written. Before, with release 1.1's
   groups, it passed at `bf8b12a` on a fresh clone with an empty HOME in 1,113 s (18.5 min) with nothing else running, within
   the requirements' aim of 20 minutes. The host ran slower than before: that run's single-threaded synthesis took
   283 s of CPU, against 194 s for the same synthesis in the release clone's build, and the whole run 3,861 s of

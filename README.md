@@ -114,11 +114,10 @@ has an open sign-off item.
 - Releases 1.0 to 1.1 keep the word-0 fault: `make eco-known-miss` still shows it failing on 1.1's RTL
   (`changed word 0: 42b696a55a000000, was 42b696a539caef7f`).
 - CI (`.ci/run`, `make -j 4 ci`) runs release 1.2's lock, design and bench groups on its patched RTL and `make
-  eco2-store-cuts` with its selftest; release 1.1's groups run in `make signoff`. Its first run on a fresh clone, at `df9cc8b`, had not ended when this line was written. Before, with release 1.1's
-  groups, it passed at `bf8b12a` on a fresh clone with an empty HOME in 1,113 s (18.5 min) with nothing else running, within
-  the requirements' aim of 20 minutes. The host ran slower than before: that run's single-threaded synthesis took
-  283 s of CPU, against 194 s for the same synthesis in the release clone's build, and the whole run 3,861 s of
-  CPU against 2,656 s at `c2d56b7`, where it took 741 s (12.4 min). The flow to placement is its longest path.
+  eco2-store-cuts` with its selftest; release 1.1's groups run in `make signoff`. On a fresh clone of `df9cc8b`
+  with an empty HOME, alone on the host, it passed in 856 s (14.3 min, 2,959 s of CPU), within the requirements'
+  aim of 20 minutes. With release 1.1's groups it passed at `bf8b12a` in 1,113 s (3,861 s of CPU) on a host that
+  ran slower, and at `c2d56b7` in 741 s (2,656 s of CPU). The flow to placement is its longest path.
 
 ## Known weaknesses
 

@@ -294,22 +294,48 @@ final-checks: eco
 	echo "final checks: all passed"
 
 # Every result from the committed files: release 1.0.2's database and its sign-off, release 1.1's ECO on it and
-# its sign-off, release 1.2's ECO on 1.1's with its views, the project's own checks on it and its sign-off. The
-# checks run beside the first sign-off run, each on NUM_CORES, and make fails at the end if any of them missed. The
-# final checks' make is called by name, not as $(MAKE): make -n runs every recipe line that holds $(MAKE), and this
-# line also starts the sign-off runs.
+# its sign-off, release 1.2's ECO on 1.1's with its views, the project's own checks on it and its sign-off. Each
+# sign-off run starts as soon as its database is built, beside the next ECO build, so that one make runs the whole
+# chain side by side: flow steps at NUM_CORES threads (their databases repeat only at a fixed count), sign-off runs
+# at SIGNOFF_CORES. make -k goes on past a miss and fails at the end. The inner make is called by name, not as
+# $(MAKE): make -n runs every recipe line that holds $(MAKE), and this one starts the sign-off runs.
 ECO_CONFIG := signoff/heron_cec_eco.toml
 ECO2_CONFIG := signoff/heron_cec_eco2.toml
+SIGNOFF_CORES ?= 4
+SIGNOFF_PARTS := signoff-1-0-2 signoff-1-1 signoff-1-2 signoff-final-checks
 
-signoff: eco views eco-design eco-resynth eco2-design eco2-resynth
+.PHONY: signoff $(SIGNOFF_PARTS)
+
+signoff:
 	@status=0; \
-	make --no-print-directory final-checks > build/final_checks.log 2>&1 & checks=$$!; \
-	signoff run $(CONFIG) -j $(NUM_CORES) --record || status=1; \
-	wait $$checks || status=1; \
-	signoff run $(ECO_CONFIG) -j $(NUM_CORES) --record || status=1; \
-	signoff run $(ECO2_CONFIG) -j $(NUM_CORES) --record || status=1; \
-	grep -E "^(final checks|check|clock tree|central|scan|four-state|views|eco2|FAIL|PASS|FIGURE|SCAN|FOUR-STATE)" build/final_checks.log; \
+	make --no-print-directory -k -j 4 NUM_CORES=$(NUM_CORES) SIGNOFF_CORES=$(SIGNOFF_CORES) $(SIGNOFF_PARTS) \
+		|| status=1; \
+	grep -E "^(final checks|check|clock tree|central|scan|four-state|views|eco2|FAIL|PASS|FIGURE|SCAN|FOUR-STATE)" \
+		build/final_checks.log; \
+	for log in build/signoff_1_0_2.log build/signoff_1_1.log build/signoff_1_2.log; do \
+		echo "$$log: $$(grep -E '^SIGNOFF ' $$log || echo 'no verdict')"; \
+		grep -qE "^SIGNOFF PASS " $$log || status=1; \
+	done; \
 	exit $$status
+
+# One sign-off run: its configuration and its log
+signoff_run = signoff run $(1) -j $(SIGNOFF_CORES) --record > $(2) 2>&1; status=$$?; \
+	echo "$(1): $$(grep -E '^SIGNOFF ' $(2) || echo 'no verdict, see $(2)')"; exit $$status
+
+signoff-1-0-2: eco
+	@$(call signoff_run,$(CONFIG),build/signoff_1_0_2.log)
+
+signoff-1-1: eco-final eco-design eco-resynth
+	@$(call signoff_run,$(ECO_CONFIG),build/signoff_1_1.log)
+
+signoff-1-2: views eco2-design eco2-resynth
+	@$(call signoff_run,$(ECO2_CONFIG),build/signoff_1_2.log)
+
+# The checks start once release 1.2's views are written, so that their own makes build nothing that the sign-off
+# runs read
+signoff-final-checks: views eco2-final eco2-sources
+	@make --no-print-directory final-checks > build/final_checks.log 2>&1; status=$$?; \
+	echo "final checks: $$(tail -n 1 build/final_checks.log)"; exit $$status
 
 # Central network: no exception names it, zero overflow on M2 to M7, positive setup slack at SS
 CENTRAL_ODB ?= $(RESULTS)/5_1_grt.odb

@@ -61,6 +61,78 @@ Build
   checks are release 1.2's. CI runs release 1.2's lock, design and bench groups and ``make eco2-store-cuts``.
 - Release 1.1's configuration no longer compares the committed views, which are 1.2's.
 
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+What release 1.2 leaves open or rests on, as found by its runs, its review and its probes:
+
+- Mutant draws other than sign-off's own (seeds 2 and 3 on release 1.1's design) left survivors. The 1.1 bench
+  now catches six of them, the new logic's +63 mantissa among them, and draw 3 passes its bars; the rest do not
+  show at the ports, or only from some power-up states (``runs/eco_full_scale.rst``). Draw 3 still leaves four
+  survivors within the bars, one of them the tap buffer's ``word_starts_bank`` condition.
+- Until ``f9a5c87`` the interface counted a write as in flight only once both its address and its data were
+  accepted, while the register block (1.0.2 and 1.1) counts it from the first of the two, and answers SLVERR at a
+  core register when a core reset starts in between. The interface now gives the register block's rule, and the
+  1.1 bench checks both halves (``test=reset``); a copy of the RTL that follows the old rule fails that step. Release
+  1.0.2's bench has no such step. The recorded ECO sign-off at ``6b5e066`` ran the bench before it; the release run
+  at ``19d4b75`` ran it.
+- Release 1.1's closure chose its swaps on an extraction that missed the wires of its new flops' pins and nets (bare
+  brackets in their names, escaped only from ``eco-final`` on). Release 1.2's new names have no brackets, and its
+  closure step fails unless each new net has wire in that extraction (``make eco2-extracted-selftest`` shows the
+  check failing on 1.1's).
+- Release 1.2's store fix rests on the register block's clear of the request and the store port's reset rising at
+  the same ``clk`` edge, which the reset registers and the 2:1 clock give. A change to either reset path would undo
+  it; ``make eco2-store-cuts`` and ``test=reset`` fail if it moves.
+- ``test=reset``'s cuts run with the core idle, so at the top level they meet the store port only in ``IDLE``,
+  ``FETCH_WAIT`` and the first ``STORE`` cycle. The other states, with the descrambler running, are cut only in ``make
+  eco2-store-cuts``, a harness of the register block, store port, descrambler and reset registers rather than the
+  whole block. Release 1.2's mutant draw put no mutant in the new gate; the harness's two planted faults stand in.
+- The window route (``eco/full_scale/route_window.py``) drops every cell that the window does not wholly hold, so a
+  window that cuts a macro lets the router run wires over it; release 1.2's first build did. A build should keep
+  every macro near its changed nets wholly inside or wholly outside the window, which only sign-off's ``routing``
+  checks.
+- Release 1.1's make file is frozen, so release 1.2's closure and final steps repeat its recipes with 1.2's paths.
+- Four drawn mutants survive, within the bars: two clock gates forced open (power only), the 32-bit symbol timer's
+  saturation (seen only after 2^32 cycles) and a sequence-store capture that no input can observe.
+- No bench case drives a quantizer exponent of 6 or 7 through the RTL. The model's width check sweeps every value.
+- The four-state run covers one segment and one user. It runs on release 1.2's RTL and on its gate netlist
+  (``make check-final-four-state-netlist``, from ``a30d83a`` on); on the netlist ``scan_out`` stays unknown after reset
+  in function mode, since each chain's last flop drives it and scan flops carry no reset, and that port is listed
+  as expected (``eco/full_scale/four_state_netlist_expected.txt``).
+- The SRAMs have typical timing and power views only and no layout, so paths and power through them are estimates,
+  and routing, DRC and LVS read them as black boxes.
+- The flow's ECO stage repairs only by threshold-voltage swaps; its added-cell path needs a detailed route of the
+  whole die, which it has not finished (``runs/eco_incremental.rst``). Release 1.1's window route
+  (``eco/full_scale/route_window.py``) routes added cells with every other wire held. The detailed router does not
+  check corner spacing or end-of-line rules between its wires and held ones, so a clean window route can still
+  leave such errors, which only sign-off's ``routing`` finds (6 in the second build, 1 in the third). They are
+  routed again by a second pass (``eco/full_scale/route_fix.txt``) named from that check, so a new build whose first
+  pass routes differently could need another entry.
+- Hold at FF is +6.4 ps, on grid SRAM 3's write data.
+- The detailed router takes the spine's guides as a cost, not a bound. A build could leave a spine net on M4 or M5,
+  and ``make check-spine`` would then fail it.
+- The views' SDCs are the block's own sign-off constraints; no top-level SDC is written (``doc/integration.rst``).
+- A whole build takes about 3.5 hours at 8 threads, most of it detailed routing at 40 to 42 GB.
+
+How far a rebuild repeats
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The flow now gives the release's databases wherever and however it is started. A fresh clone of ``9b18261`` in
+  another folder, with its build folder at another path, started from a pseudo-terminal with a minimal environment
+  and ``LANG=C``, gave every stage database from synthesis to the ECO stage byte-equal to the release build's (the
+  global-route file aside, whose detailed route is byte-equal), the committed LEF and Liberty views byte for byte,
+  and SIGNOFF PASS with ``rebuilt`` passing (``runs/rebuild_1_0_2.rst``).
+- Before ``9b18261``, scan stitching removed its tie cells in an order that followed memory addresses, so the
+  databases changed from the first placement step on with the lengths of the build path and the environment. The
+  rebuilds of 1.0 and of 1.0.2 that failed ``rebuilt`` parted there; the host was not the cause
+  (``runs/rebuild_1_0.rst``).
+- Release 1.1: a clean checkout built release 1.0.2's flow from an empty folder (at ``4d23802``, whose flow keys
+  ``19d4b75`` keeps) and the ECO steps at ``19d4b75``; release 1.0.2's start database, every ECO database (netlist
+  change, placement, both route passes, closure) and the final database (``307abef79079``) came out byte for byte as
+  in the working build, and the views equal to the committed ones (``runs/release_1_1.rst``).
+- Every build compared so far ran on hosts with one fingerprint (``build/flow/host.log``); no other CPU or binary has
+  been tried.
+
 Release 1.1
 -----------
 
@@ -128,12 +200,17 @@ Build
   make, started beside the first sign-off run, built every ECO step again under it.
 - After the release, ``bf8b12a``: ``make -n signoff`` prints the sign-off commands instead of running them.
 
-Known problem
-~~~~~~~~~~~~~
+Erratum: sequence word 0 after a register reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A register reset (``s_axil_aresetn``) at offset 0 of a sequence-store write rewrites sequence word 0, in 1.0.2 and
-in 1.1, where the interface keeps the store's contents. The check is in ``eco/full_scale/tb_word0_check.patch``
-and fails on 1.1's RTL. Release 1.2 fixes it.
+A register reset (``s_axil_aresetn``) whose first ``s_axil_aclk`` edge falls while the sequence store's port is in
+its write cycle writes the cut write's data into sequence word 0, where the interface keeps the store's contents
+through either reset. Word 0 of the base sequence is then wrong for every later symbol. The check is in
+``eco/full_scale/tb_word0_check.patch``; ``make eco-known-miss`` shows it failing on 1.1's RTL (``changed word 0:
+42b696a55a000000, was 42b696a539caef7f``). Release 1.2 fixes it.
+
+What firmware can do on 1.1: after any register reset that may have met a sequence load, write sequence word 0
+again (and, to be safe, the word that was being written when the reset came), then read both back.
 
 After release 1.0.2
 -------------------
@@ -221,6 +298,13 @@ Figures
 
 The Liberty views' clock insertion arcs moved with the tree: ``clk`` latest at SS 300.7 ps (312.9 in 1.0.1), at FF
 211.3 ps (230.2). Rebalance a chip's clock to the block from the new views.
+
+Erratum: sequence word 0 after a register reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0.2 has the fault given under release 1.1's erratum: a register reset during a sequence-store write can
+write the cut write's data into sequence word 0. The same firmware step applies: after any register reset that may
+have met a sequence load, write sequence word 0 again and read it back. Release 1.2 fixes it.
 
 Release 1.0.1
 -------------

@@ -215,13 +215,15 @@ leakage:
 
 # The project's own checks on the final database, each run to its end so that every miss shows
 FINAL_CHECKS := check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan \
-	check-final-four-state check-final-four-state-netlist check-final-start-bench check-views check-spine eco2-store-cuts
+	check-final-four-state check-final-four-state-netlist check-final-start-bench check-final-bench-1-1 check-views \
+	check-spine eco2-store-cuts
 FINAL_SELFTESTS := check-selftest check-clock-tree-selftest check-central-network-selftest four-state-selftest \
 	check-final-four-state-netlist-selftest check-views-selftest check-spine-selftest eco2-extracted-selftest \
-	eco2-store-cuts-selftest
+	eco2-store-cuts-selftest check-final-bench-1-1-selftest
 
 .PHONY: signoff final-checks check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan \
-	check-final-four-state check-final-four-state-netlist check-final-four-state-netlist-selftest check-final-start-bench
+	check-final-four-state check-final-four-state-netlist check-final-four-state-netlist-selftest check-final-start-bench \
+	check-final-bench-1-1 check-final-bench-1-1-selftest
 
 check-final-floorplan: eco2-final
 	$(OPENROAD) -python -exit $(FLOW)/scripts/check_floorplan.py \
@@ -242,6 +244,28 @@ check-final-start-bench: views
 	$(MAKE) --no-print-directory -f eco/full_scale/start_bench.mk start-bench START_BENCH_NETLIST=$(VIEWS)/heron_cec.v \
 		START_BENCH_OUT=build/start_bench START_BENCH_EXPECT=eco/store_reset/start_bench_expected.txt \
 		START_BENCH_JUDGE=eco/store_reset/start_bench_judge.py
+
+# Release 1.1's bench on release 1.2's netlist, run in 1.1's source copy (its design.json, vectors and SRAM models),
+# whose ID is its only expected difference
+check-final-bench-1-1: views eco-sources
+	$(MAKE) --no-print-directory -C $(ECO_SRC) -f $(abspath eco/full_scale/start_bench.mk) start-bench \
+		START_BENCH_NETLIST=$(abspath $(VIEWS)/heron_cec.v) START_BENCH_OUT=$(abspath build/bench_1_1) \
+		START_BENCH_EXPECT=$(abspath eco/store_reset/bench_1_1_expected.txt) \
+		START_BENCH_JUDGE=$(abspath eco/store_reset/start_bench_judge.py)
+
+# The runs of check-final-bench-1-1, judged in place against a copy of the rules without the register test's second
+# ID read, must fail
+check-final-bench-1-1-selftest:
+	@test -s build/bench_1_1/verdict.txt || { echo "bench 1.1 selftest: no runs in build/bench_1_1"; exit 1; }
+	@grep -v "ID at the end" eco/store_reset/bench_1_1_expected.txt > build/bench_1_1/selftest_expected.txt
+	@if $(MAKE) --no-print-directory -C $(ECO_SRC) -f $(abspath eco/full_scale/start_bench.mk) start-bench-judge \
+		START_BENCH_OUT=$(abspath build/bench_1_1) START_BENCH_EXPECT=$(abspath build/bench_1_1/selftest_expected.txt) \
+		START_BENCH_JUDGE=$(abspath eco/store_reset/start_bench_judge.py) > build/bench_1_1/selftest.log 2>&1; then \
+		echo "bench 1.1 selftest: the runs passed rules that leave out a difference"; exit 1; \
+	fi; \
+	grep -q "ID at the end" build/bench_1_1/selftest.log \
+		|| { echo "bench 1.1 selftest: the judge failed, but not on the unexpected ID line"; exit 1; }; \
+	echo "bench 1.1 selftest: the runs fail against rules without the register test's second ID read, as they must"
 
 # The four-state run on release 1.2's RTL, with its bench reading the new ID
 check-final-four-state: eco2-sources

@@ -928,4 +928,6 @@ and cuts 24,480 store writes and reads (register, core and both resets, and each
 after each cut, checks every descrambler read, and fails unless each port state of the table above was met with a
 symbol running. Its selftest plants release 1.1's write and a fix that only keeps ``MERGE`` from entering
 ``STORE`` once the first reset flop is high, and both must fail. Release 1.0.2's bench runs on the 1.2 netlist with
-``ID`` and 0x034 as its expected differences.
+``ID`` and 0x034 as its expected differences, and release 1.1's bench with ``ID`` alone (``make
+check-final-bench-1-1``: the first read of each test, the register test's last read and the reset test's read
+during ``rst_n``).

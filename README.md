@@ -68,7 +68,7 @@ clock-tree selftest, the scan shift and the four-state simulations.
 | `make place`, `make final` | release 1.0.2's flow to placement, and to the final database and GDS (`build/flow`) |
 | `make eco-final`, `make eco2-final` | release 1.1's ECO on 1.0.2's database, and 1.2's on 1.1's, each step keyed on its inputs' content |
 | `make views`, `make check-views`, `make views-commit` | GDS, LEF, netlists, SPEF, SDC per mode and Liberty per corner of release 1.2; their check; copy into `views/` |
-| `make final-checks` | floorplan, clock tree, central network, scan, four-state, start-release bench, views, spine and store cuts on release 1.2, each with its selftest |
+| `make final-checks` | floorplan, clock tree, central network, scan, four-state, releases 1.0.2's and 1.1's benches, views, spine and store cuts on release 1.2, each with its selftest |
 
 Make `build/` a link to a cache folder before long runs; the whole chain takes about 5 hours at 8 threads, most
 of it release 1.0.2's detailed route at about 41 GB.

@@ -319,13 +319,16 @@ final-checks: eco
 
 # Every result from the committed files: release 1.0.2's database and its sign-off, release 1.1's ECO on it and
 # its sign-off, release 1.2's ECO on 1.1's with its views, the project's own checks on it and its sign-off. Each
-# sign-off run starts as soon as its database is built, beside the next ECO build, so that one make runs the whole
-# chain side by side: flow steps at NUM_CORES threads (their databases repeat only at a fixed count), sign-off runs
-# at SIGNOFF_CORES. make -k goes on past a miss and fails at the end. The inner make is called by name, not as
-# $(MAKE): make -n runs every recipe line that holds $(MAKE), and this one starts the sign-off runs.
+# sign-off run starts once its database is built, beside the next ECO build or the final checks, and the runs take
+# one lock, so that only one is under way at a time: a sign-off run of this block peaks near 12 GB in its own
+# process, and three at once with the final checks ran the host (47 GB) out of memory. Flow steps run at NUM_CORES
+# threads (their databases repeat only at a fixed count), sign-off runs at SIGNOFF_CORES. make -k goes on past a
+# miss and fails at the end. The inner make is called by name, not as $(MAKE): make -n runs every recipe line that
+# holds $(MAKE), and this one starts the sign-off runs.
 ECO_CONFIG := signoff/heron_cec_eco.toml
 ECO2_CONFIG := signoff/heron_cec_eco2.toml
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= $(NUM_CORES)
+SIGNOFF_LOCK := build/signoff.lock
 SIGNOFF_PARTS := signoff-1-0-2 signoff-1-1 signoff-1-2 signoff-final-checks
 
 .PHONY: signoff $(SIGNOFF_PARTS)
@@ -343,7 +346,7 @@ signoff:
 	exit $$status
 
 # One sign-off run: its configuration and its log
-signoff_run = signoff run $(1) -j $(SIGNOFF_CORES) --record > $(2) 2>&1; status=$$?; \
+signoff_run = flock $(SIGNOFF_LOCK) signoff run $(1) -j $(SIGNOFF_CORES) --record > $(2) 2>&1; status=$$?; \
 	echo "$(1): $$(grep -E '^SIGNOFF ' $(2) || echo 'no verdict, see $(2)')"; exit $$status
 
 signoff-1-0-2: eco

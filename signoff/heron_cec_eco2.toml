@@ -3,7 +3,10 @@
 # committed files and the start database that make eco-final leaves.
 include = "signoff/heron_cec.limits.toml"
 design = "build/eco2/src/heron_cec_eco2.json"
-patience = 4
+# Time-outs are eight times the defaults. The rtl group's proof of the 1.2 netlist ran about 40 minutes on the
+# release host beside another sign-off run and was cut off at the time-out of patience 4 twice (runs/release_1_2.rst);
+# the rest of that group then failed on registers that the proof had matched in the signed-off build.
+patience = 8
 
 [files]
 synth = "build/eco2/resynth/results/asap7/heron_cec/base/1_2_yosys.v"

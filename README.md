@@ -41,8 +41,9 @@ final-checks` on the build of commit `df9cc8b`. Earlier releases' figures are in
 ## Signed off and open
 
 - Release 1.2: the build of `df9cc8b` ended in SIGNOFF PASS for `signoff/heron_cec_eco2.toml` and passed `make
-  final-checks`. Open: its release runs (`make signoff` in a clean checkout, which builds and signs off 1.0.2, 1.1
-  and 1.2, and `signoff run signoff/heron_cec_eco2.toml --release`). The committed views in `views/` are 1.2's.
+  final-checks`. Open: its release runs. In a clean checkout on a new host, `make signoff` rebuilt every database
+  of releases 1.0.2, 1.1 and 1.2 byte-equal to the signed-off ones, passed the final checks and signed off 1.0.2
+  and 1.1; release 1.2's run and `--release` are under way (`runs/release_1_2.rst`). The views in `views/` are 1.2's.
 - Release 1.1, commit `19d4b75` (`runs/release_1_1.rst`); release 1.0.2, commit `66d70f4`
   (`runs/release_1_0_2.rst`). Both have the word-0 erratum that 1.2 fixes (`doc/release_notes.rst`); `make
   eco-known-miss` shows it failing on 1.1's RTL.

@@ -75,7 +75,7 @@ Second make signoff, at 73af706
 ``make signoff NUM_CORES=8`` in the same clone at ``73af706`` from 06:51 on, every database in place (no flow or
 ECO step ran again), with the sign-off runs one at a time under the lock and a ``--release`` run beside them:
 
-- ``signoff run signoff/heron_cec.toml -j 8 --record``, 06:51 to 07:38: ``SIGNOFF PASS heron_cec: 28 passed; not
+- ``signoff run signoff/heron_cec.toml -j 8 --record``, 06:51 to 07:26: ``SIGNOFF PASS heron_cec: 28 passed; not
   applicable: frozen, antenna, rebuilt, levels, faults, record`` (``lock`` passed).
 - The ``--release`` run beside it, at ``73af706``, 06:51 to 07:51, failed ``rtl`` in the same way: its reading of
   the written RTL at 06:56, the optimised reading 42 minutes later at 07:38, and 738 registers reported as
@@ -87,7 +87,26 @@ ECO step ran again), with the sign-off runs one at a time under the lock and a `
   configurations of 1.0.2 and 1.1, the make files and every build input are the same at both commits, so release
   1.2's run of this ``make signoff`` reads ``b94599a``'s configuration.
 
-Release 1.1's and release 1.2's sign-off runs of this ``make signoff`` had not ended when this record was written.
+The rest of the run:
+
+- ``make final-checks``, 06:51 to 07:44 beside release 1.0.2's sign-off: ``final checks: all passed``,
+  release 1.1's bench on the 1.2 netlist (``check-final-bench-1-1``, new at ``2d108f4``) among them: 11 tests, each
+  run to its end with only the ``ID`` differences of ``eco/store_reset/bench_1_1_expected.txt``, on the netlist
+  view with sha256 ``c9647663bd53bd70``; its selftest failed the runs against the rules without the register test's
+  second ``ID`` read, as it must.
+- ``signoff run signoff/heron_cec_eco.toml -j 8 --record``, 07:26 to 08:07: ``SIGNOFF PASS heron_cec_eco: 29
+  passed; not applicable: antenna, rebuilt, levels, faults, record``.
+- ``signoff run signoff/heron_cec_eco2.toml -j 8 --record``, 08:07 to 08:49, patience 8: ``SIGNOFF PASS
+  heron_cec_eco2: 31 passed; not applicable: antenna, levels, record``; ``rtl`` 6 of 6 items in 1,909 s, with only
+  the two readings of the written RTL, as in the signed-off build.
+- ``make signoff`` ended with exit status 0 at 08:49 (1 h 58 min, 14.4 GB peak in one process).
+  ``runs/signoff.csv`` was unchanged, so the clone's tree stayed clean.
+
+Figures of release 1.2's run, equal to the signed-off build's at ``df9cc8b``: setup +13.5 ps (func SS), +148.8
+(TT), +224.8 (FF), shift +217.0 ps (SS); hold +6.4 ps (FF), +13.9 (TT), +16.0 (SS); cells added 2, removed 0,
+resized 0, moved 0, 12 nets routed again; 93,953 placed cells, 46.5%; 644,070 um of wire; routing 0 violations,
+DRC 0 beyond a stock block's markers; IR drop 0.79%; 105.63 mW on the workload at TT; mutants 28 of 30 and 18 of
+20; coverage 92.8% of lines and branches; the planted fault ``store_write_in_reset`` caught.
 
 signoff run --release
 ---------------------

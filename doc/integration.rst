@@ -27,10 +27,11 @@ this:
   sequence store as the interface states (under Resets). Releases 1.0 to 1.1 could write the cut write's data into
   word 0, so firmware that resets the register block during a sequence load on those releases should reload word 0.
 
-The committed views are release 1.2's, from the build of ``df9cc8b``, which ended in SIGNOFF PASS and passed the
-project's checks (``eco_store_reset.rst`` in the run records). These figures of it are within 0.2 ps and 0.01 mW of
-1.1's: setup +13.5 ps at SS, hold +6.4 ps at FF, clock insertion 318.5 ps and skew 53.3 ps
-at SS, 105.63 mW on the workload. Its release runs are not recorded yet.
+The committed views are release 1.2's (commit ``b94599a``), written from its final database (sha1
+``d2ffbf86f8b4``), which a clean clone's ``make signoff`` rebuilt byte for byte and ``signoff run --release``
+signed off (``release_1_2.rst`` in the run records). These figures of it are within 0.2 ps and 0.01 mW of 1.1's:
+setup +13.5 ps at SS, hold +6.4 ps at FF, clock insertion 318.5 ps and skew 53.3 ps at SS, 105.63 mW on the
+workload.
 
 Release 1.1
 -----------

@@ -12,9 +12,11 @@ RTL and bench changes are patches applied after 1.1's to a copy, 2 cells go onto
 registers with no start cell moved, 3 pins are rewired (``ID`` among them), and the changed nets are routed by 1.1's
 window route with every other wire held. The runs are recorded in ``eco_store_reset.rst`` in the run records.
 
-The build of ``df9cc8b`` ended in SIGNOFF PASS for ``signoff/heron_cec_eco2.toml`` (31 groups) and passed the
-project's final checks. Its release runs (``--release``, and ``make signoff`` in a clean checkout) are not recorded
-yet. Figures from that build:
+Release 1.2 is commit ``b94599a``. In a clean clone on a new host, ``make signoff NUM_CORES=8`` rebuilt every
+database of releases 1.0.2, 1.1 and 1.2 byte-equal to the signed-off ones (final ``d2ffbf86f8b4fc671545``); run
+again once the sign-off runs took turns, it passed the project's final checks and ended in SIGNOFF PASS for all
+three configurations, leaving ``runs/signoff.csv`` unchanged; ``signoff run signoff/heron_cec_eco2.toml --release`` ended in SIGNOFF PASS (``release_1_2.rst`` in the
+run records). The figures equal those of the build signed off at ``df9cc8b``. Figures:
 
 .. list-table::
    :header-rows: 1
@@ -57,8 +59,13 @@ What changes for the chip
 Build
 ~~~~~
 
-- ``make signoff`` now also builds release 1.2 and runs its sign-off after release 1.1's; the views and the final
-  checks are release 1.2's. CI runs release 1.2's lock, design and bench groups and ``make eco2-store-cuts``.
+- ``make signoff`` now also builds release 1.2; the views and the final checks are release 1.2's. Each sign-off
+  run starts once its database is built, beside the next ECO build or the final checks, and the runs take one lock,
+  since two at once with the final checks and a third ran the host out of memory.
+- The final checks add release 1.1's bench on the 1.2 netlist (``make check-final-bench-1-1``), with ``ID`` as its
+  only expected difference.
+- Release 1.2's configuration takes patience 8; at 4 its ``rtl`` proof ran out of time beside other runs.
+- CI runs release 1.2's lock, design and bench groups and ``make eco2-store-cuts``.
 - Release 1.1's configuration no longer compares the committed views, which are 1.2's.
 
 Known weaknesses
@@ -66,6 +73,12 @@ Known weaknesses
 
 What release 1.2 leaves open or rests on, as found by its runs, its review and its probes:
 
+- Release 1.2's sign-off needs patience 8 on the release host: at 4, the ``rtl`` group's proof ran out of time
+  about 40 minutes in beside other runs, and the group then reported 738 registers as differing from the RTL,
+  where the whole proof matched them (``release_1_2.rst``). A slower or busier host could need more. Why the group
+  reports differences once its proof is cut off was not looked into.
+- ``make eco2-store-cuts`` cuts accesses to words 490, 491, 0 and 1 (both macros, both halves of a word), with
+  random store contents, not accesses to random words.
 - Mutant draws other than sign-off's own (seeds 2 and 3 on release 1.1's design) left survivors. The 1.1 bench
   now catches six of them, the new logic's +63 mantissa among them, and draw 3 passes its bars; the rest do not
   show at the ports, or only from some power-up states (``runs/eco_full_scale.rst``). Draw 3 still leaves four

@@ -183,6 +183,6 @@ Release 1.0.2's bench on the 1.2 netlist is judged by release 1.1's judge throug
 judge alone refuses the 1.2 rules, and the 1.2 judge refuses a copy of them that expects 0x4845_0004
 (``START BENCH FAIL: the expect file has lines that cannot be used``).
 
-What was not done here: ``signoff run --release`` and a clean checkout's ``make signoff`` for release 1.2 are
-recorded in ``release_1_2.rst`` when they have run. Release 1.1's make file stays as it was, so 1.2's closure and
+The release runs, ``signoff run --release`` and a clean checkout's ``make signoff`` for release 1.2, are recorded
+in ``release_1_2.rst``. Release 1.1's make file stays as it was, so 1.2's closure and
 final steps repeat its recipes with 1.2's paths (``duplicates`` lists the pair).

@@ -112,9 +112,33 @@ signoff run --release
 ---------------------
 
 ``signoff run signoff/heron_cec_eco2.toml -j 4 --release --out build/signoff/release_eco2`` in the clone at
-``b94599a``, from 07:53 on, beside ``make signoff``.
+``b94599a``, 07:53 to 09:09 (1 h 16 min), beside ``make signoff``:
 
-It had not ended when this record was written.
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  rebuilt      4 of 4 items passed, 0 s
+    PASS  frozen       6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  bench        15 of 15 items passed, 1852 s
+    PASS  routing      6 of 6 items passed, 2872 s
+    PASS  rtl          6 of 6 items passed, 2944 s
+    PASS  gatesim      22 of 22 items passed, 3061 s
+    PASS  drc          3 of 3 items passed, 4308 s
+    PASS  mutants      2 of 2 items passed, 4374 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       1 of 1 items passed
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS heron_cec_eco2: 32 passed; not applicable: antenna, levels
+
+(lines excerpted from its log; the other 17 groups passed too). Its figures equal those of ``make signoff``'s run
+above and of the signed-off build at ``df9cc8b``: setup +13.5 ps, hold +6.4 ps, 93,953 cells, 105.63 mW, record 17
+of 17 within 2% of ``runs/signoff.csv``. The clone's tree was clean after both runs.
+
+Release 1.2 is therefore commit ``b94599a``: its build inputs are those of ``0f08edd``, where every database was
+built, and of ``73af706``, where ``make signoff`` ran, with release 1.2's patience 8 added.
 
 What was not run
 ----------------

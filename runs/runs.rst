@@ -397,3 +397,26 @@ has a record in this folder.
      - 0 router markers, 0 beyond a stock block's, LVS clean
      - 93,953 cells (46.5%)
      - ``eco_store_reset.rst``
+   * - Release 1.2, clean clone on a new host: ``make signoff NUM_CORES=8`` from an empty build folder
+     - ``0f08edd``
+     - every database of 1.0.2, 1.1 and 1.2 rebuilt byte-equal; SIGNOFF PASS for 1.0.2 and 1.1, final checks
+       passed; 1.2's sign-off killed out of memory; ``--release`` failed ``rtl`` (proof out of time)
+     - +13.5 (1.2 database)
+     - 0
+     - +6.4 (FF)
+     - 0 on M2 to M7
+     - 0 beyond a stock block's
+     - 93,953 cells (46.5%)
+     - ``release_1_2.rst``
+   * - Release 1.2: ``make signoff`` again, sign-off runs one at a time, and ``signoff run
+       signoff/heron_cec_eco2.toml -j 4 --release`` with patience 8
+     - ``73af706`` and ``b94599a``
+     - SIGNOFF PASS for 1.0.2, 1.1 and 1.2, final checks passed (release 1.1's bench on the 1.2 netlist among
+       them), ``make signoff`` exit 0; ``--release`` SIGNOFF PASS
+     - +13.5 (sign-off)
+     - 0
+     - +6.4 (FF, sign-off)
+     - 0 on M2 to M7
+     - 0 beyond a stock block's, LVS clean
+     - 93,953 cells (46.5%)
+     - ``release_1_2.rst``

@@ -13,10 +13,12 @@ the clock spine on M6 and M7. `runs/heron_cec_1_2_detail.png` shows the ECO's tw
 
 ## Release 1.2
 
-Release 1.2 keeps every word of the sequence store through a register reset, a core reset or both, and reads `ID`
-as 0x4845_0003: a functional ECO of 2 cells on release 1.1's final database (`eco/store_reset/`,
-`runs/eco_store_reset.rst`). Figures: `signoff run signoff/heron_cec_eco2.toml -j 8 --record` and `make
-final-checks` on the build of commit `df9cc8b`. Earlier releases' figures are in `doc/release_notes.rst`.
+Release 1.2 is commit `b94599a`: it keeps every word of the sequence store through a register reset, a core reset
+or both, and reads `ID` as 0x4845_0003, as a functional ECO of 2 cells on release 1.1's final database
+(`eco/store_reset/`, `runs/eco_store_reset.rst`). The figures come from the release runs in a clean clone:
+`signoff run signoff/heron_cec_eco2.toml --release` at `b94599a` and the final checks of `make signoff`
+(`runs/release_1_2.rst`; databases built at `0f08edd`, whose build inputs `b94599a` keeps). They equal those of
+the build signed off at `df9cc8b`. Earlier releases' figures are in `doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,20 +38,22 @@ final-checks` on the build of commit `df9cc8b`. Earlier releases' figures are in
 | Views against the database | 1% or 1 ps | within 0.91 ps | `make check-views` |
 | Store cut by resets, words changed | none | 0 in 24,480 cuts | `make eco2-store-cuts` |
 | Mutants caught (all, control); coverage | 26/30, 14/20; 90% | 28/30, 18/20; 92.8% | sign-off |
-| Sign-off, SS, TT, FF, func and shift | SIGNOFF PASS | SIGNOFF PASS, 31 groups | sign-off |
+| Sign-off, SS, TT, FF, func and shift | SIGNOFF PASS | SIGNOFF PASS, `--release` included | sign-off |
 
 ## Signed off and open
 
-- Release 1.2: the build of `df9cc8b` ended in SIGNOFF PASS for `signoff/heron_cec_eco2.toml` and passed `make
-  final-checks`. Open: its release runs. In a clean checkout on a new host, `make signoff` rebuilt every database
-  of releases 1.0.2, 1.1 and 1.2 byte-equal to the signed-off ones, passed the final checks and signed off 1.0.2
-  and 1.1; release 1.2's run and `--release` are under way (`runs/release_1_2.rst`). The views in `views/` are 1.2's.
+- Release 1.2, commit `b94599a`: in a clean clone on a new host, `make signoff` rebuilt every database of releases
+  1.0.2, 1.1 and 1.2 byte-equal to the signed-off ones, passed the final checks and ended in SIGNOFF PASS for all
+  three configurations; `signoff run signoff/heron_cec_eco2.toml --release` ended in SIGNOFF PASS
+  (`runs/release_1_2.rst`). The views in `views/` are 1.2's. Release 1.2's configuration needs patience 8: at 4
+  its `rtl` proof ran out of time beside other runs and that group failed.
 - Release 1.1, commit `19d4b75` (`runs/release_1_1.rst`); release 1.0.2, commit `66d70f4`
   (`runs/release_1_0_2.rst`). Both have the word-0 erratum that 1.2 fixes (`doc/release_notes.rst`); `make
   eco-known-miss` shows it failing on 1.1's RTL.
 - `signoff/pending` is empty. Known weaknesses and how far a rebuild repeats: `doc/release_notes.rst`, Release
   1.2. Every run: `runs/runs.rst`.
-- CI (`.ci/run`) on a fresh clone of `df9cc8b` with an empty HOME passed in 856 s, within the 20-minute aim.
+- CI (`.ci/run`) on fresh clones with an empty HOME passed in 856 s alone at `df9cc8b` and in 1,013 s at `0f08edd`
+  beside the release build, within the 20-minute aim.
 
 ## Using the repository
 
@@ -71,8 +75,9 @@ clock-tree selftest, the scan shift and the four-state simulations.
 | `make views`, `make check-views`, `make views-commit` | GDS, LEF, netlists, SPEF, SDC per mode and Liberty per corner of release 1.2; their check; copy into `views/` |
 | `make final-checks` | floorplan, clock tree, central network, scan, four-state, releases 1.0.2's and 1.1's benches, views, spine and store cuts on release 1.2, each with its selftest |
 
-Make `build/` a link to a cache folder before long runs; the whole chain takes about 5 hours at 8 threads, most
-of it release 1.0.2's detailed route at about 41 GB.
+Make `build/` a link to a cache folder before long runs. In the release clone the whole chain took 4 h 18 min
+to its last database and first sign-offs, most of it release 1.0.2's detailed route (1 h 37 min, 40.6 GB), and
+one sign-off run takes 35 to 45 minutes at 8 threads; only one runs at a time.
 
 ## Tools
 

@@ -118,10 +118,10 @@ signoff run --release
 
     PASS  lock         1 of 1 items passed, 0 s
     PASS  rebuilt      4 of 4 items passed, 0 s
-    PASS  frozen       6 of 6 items passed
-    PASS  equiv        6 of 6 items passed
-    PASS  lvs          7 of 7 items passed
-    PASS  slack        36 of 36 items passed
+    PASS  frozen       6 of 6 items passed, 318 s
+    PASS  lvs          7 of 7 items passed, 496 s
+    PASS  equiv        6 of 6 items passed, 690 s
+    PASS  slack        36 of 36 items passed, 950 s
     PASS  bench        15 of 15 items passed, 1852 s
     PASS  routing      6 of 6 items passed, 2872 s
     PASS  rtl          6 of 6 items passed, 2944 s
@@ -129,7 +129,7 @@ signoff run --release
     PASS  drc          3 of 3 items passed, 4308 s
     PASS  mutants      2 of 2 items passed, 4374 s
     PASS  goals        8 of 8 items passed, 0 s
-    PASS  faults       1 of 1 items passed
+    PASS  faults       1 of 1 items passed, 174 s
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS heron_cec_eco2: 32 passed; not applicable: antenna, levels
 

@@ -146,3 +146,10 @@ What was not run
 - ``signoff run --release`` on the configurations of releases 1.0.2 and 1.1 was not run again; ``make signoff``
   signed them off with ``--record`` (above), and their releases stand at ``66d70f4`` and ``19d4b75``.
 - Every build compared ran on hosts with one fingerprint (``build/flow/host.log``), this new host included.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of ``336ea0a`` with an empty HOME, alone on the release host after the release runs,
+passed in 1,050 s (17.5 min), within the 20-minute aim. A fresh clone of ``0f08edd``, run beside the release
+clone's flow, passed in 1,013 s.

@@ -52,8 +52,8 @@ the build signed off at `df9cc8b`. Earlier releases' figures are in `doc/release
   eco-known-miss` shows it failing on 1.1's RTL.
 - `signoff/pending` is empty. Known weaknesses and how far a rebuild repeats: `doc/release_notes.rst`, Release
   1.2. Every run: `runs/runs.rst`.
-- CI (`.ci/run`) on fresh clones with an empty HOME passed in 856 s alone at `df9cc8b` and in 1,013 s at `0f08edd`
-  beside the release build, within the 20-minute aim.
+- CI (`.ci/run`) on a fresh clone of `336ea0a` with an empty HOME, alone on the release host, passed in 1,050 s
+  (17.5 min), within the 20-minute aim; at `0f08edd`, beside the release build, in 1,013 s.
 
 ## Using the repository
 

@@ -22,8 +22,10 @@ if { ![info exists ::env(HERON_SCAN_FREE)] } {
 }
 
 # Port hold margin
-# The layout flow repairs port paths with HERON_PORT_HOLD_MARGIN (ps) more hold than the budgets give. The
-# routed pass of 298bb88 lost 22 ps of hold on a port path from the global-route estimate to extraction.
+# The layout flow sets HERON_PORT_HOLD_MARGIN (ps) and so repairs port paths to that much more hold than the
+# budgets give (design review, case C-5). Every minimum port delay below is lowered by it, since a lower minimum
+# delay makes the hold check harder at an input and at an output alike. Sign-off reads these constraints with the
+# margin at 0.
 set port_hold 0
 if { [info exists ::env(HERON_PORT_HOLD_MARGIN)] } {
     set port_hold $::env(HERON_PORT_HOLD_MARGIN)
@@ -68,22 +70,22 @@ set axil_clock [at_mean_arrival axil_clk]
 set_input_delay {*}$core_clock -max 356 $stream_in
 set_input_delay {*}$core_clock -min [expr {-$port_hold}] $stream_in
 set_output_delay {*}$core_clock -max 356 $stream_in_ready
-set_output_delay {*}$core_clock -min $port_hold $stream_in_ready
+set_output_delay {*}$core_clock -min [expr {-$port_hold}] $stream_in_ready
 
 # Tap stream
 set_input_delay {*}$core_clock -max 400 $tap_out_ready
 set_input_delay {*}$core_clock -min [expr {-$port_hold}] $tap_out_ready
 set_output_delay {*}$core_clock -max 400 $tap_out
-set_output_delay {*}$core_clock -min $port_hold $tap_out
+set_output_delay {*}$core_clock -min [expr {-$port_hold}] $tap_out
 
 # AXI4-Lite
 set_input_delay {*}$axil_clock -max 960 $axil_in
 set_input_delay {*}$axil_clock -min [expr {-$port_hold}] $axil_in
 set_output_delay {*}$axil_clock -max 960 $axil_out
-set_output_delay {*}$axil_clock -min $port_hold $axil_out
+set_output_delay {*}$axil_clock -min [expr {-$port_hold}] $axil_out
 
 # Core reset and scan, half the clk period
 set_input_delay {*}$core_clock -max 445 $core_in
 set_input_delay {*}$core_clock -min [expr {-$port_hold}] $core_in
 set_output_delay {*}$core_clock -max 445 $core_out
-set_output_delay {*}$core_clock -min $port_hold $core_out
+set_output_delay {*}$core_clock -min [expr {-$port_hold}] $core_out

@@ -67,7 +67,7 @@ First review
    * - DR-8
      - The output stream needs 52.2% ready, not 50%.
      - minor
-     - 53% stated in the interface.
+     - The interface states the bound as a window: ready in at least 520 of every 981 consecutive cycles.
      - ``test=backpressure`` at about 40% ready
    * - DR-9
      - A lone high-half sequence write committed the word with a stale low half.

@@ -154,11 +154,11 @@ processing pipeline. Each case is counted in ``FRAMING0`` or ``FRAMING1``.
      - The symbol ends after its last complete segment, and the new one starts normally.
      - ``short_symbol``
    * - Segments beyond ``CONFIG.segments`` before the next ``tuser``
-     - Each is dropped without processing.
+     - Each is dropped without processing. An early ``tlast`` in it also counts in ``early_tlast``.
      - ``extra_segment``
 
 A lost beat shows as an early ``tlast``: the segment that lost it is zero-filled at its end, and every later
-segment is correct. After either reset, the ingress drops beats until a beat with ``tuser``.
+segment is correct. After a core reset, the ingress drops beats until a beat with ``tuser``.
 
 Output stream
 -------------
@@ -187,8 +187,9 @@ segment with no enabled user sends nothing.
 
 ``m_axis_tlast`` marks the last word of each segment and ``m_axis_tuser`` the first word of a symbol's first
 segment. The words of one segment's bank are sent in order with no other segment between them. While
-``m_axis_tready`` is high at least 53% of the time, the stream never slows the block. A slower receiver lowers the
-segment rate but never changes the latency or drops a word.
+``m_axis_tready`` is high in at least 520 of every 981 consecutive cycles, the stream never slows the block. A
+long-run share is not enough: ready that comes in long blocks can miss a window even at a higher share. A slower
+receiver lowers the segment rate but never changes the latency or drops a word.
 
 A core reset cuts the stream without ``tlast``. After it, the stream restarts at the first word of a symbol (with
 ``tuser``). The receiver discards a segment that was cut.
@@ -207,7 +208,8 @@ These constants let you relate the ports to the status registers.
    * - ``START_DELAY``
      - 4
      - From the edge that accepts a segment's last beat to the edge of its first grid read, when the other start
-       rules already hold
+       rules already hold. A start also comes at least 7 edges after the edge that accepts the last beat of an
+       extra segment, whose bank control drops first.
    * - ``SLOT``
      - 16
      - Cycles between the starts of two antenna slots of one segment
@@ -220,7 +222,9 @@ These constants let you relate the ports to the status registers.
        ``m_axis``, when the stream is idle
    * - ``REFILL_DELAY``
      - 4
-     - From the edge of a segment's last grid read to the first edge that can take a beat into the bank it frees
+     - From the last cycle of a segment's last antenna slot (``start + 1,023``) to the first edge at which
+       ``s_axis`` takes a beat again, when no grid bank was free. While both banks are full, the ingress takes up
+       to two more beats into its skid buffer.
    * - Latency
      - at most 64, fixed
      - From the edge of an antenna slot's first grid read to the edge of its last tap-buffer write
@@ -271,7 +275,8 @@ set.
      - ``SYMBOL_CYCLES``
      - R
      - core
-     - cycles of the latest complete symbol, from its first grid read to the end of its last antenna slot
+     - cycles of the latest symbol to end, short or not, from its first grid read to the end of its last antenna
+       slot (0 until a symbol has ended)
    * - 0x018
      - ``LATENCY``
      - R
@@ -296,17 +301,18 @@ set.
      - ``WINDOWS0``
      - R
      - core
-     - window starts in use for users 0 to 3, user ``u`` in [8u+5:8u]
+     - window starts in use for users 0 to 3, user ``u`` in [8u+5:8u] (0 until the first publish after the core
+       reset)
    * - 0x02C
      - ``WINDOWS1``
      - R
      - core
-     - window starts in use for users 4 to 7
+     - window starts in use for users 4 to 7 (0 until the first publish after the core reset)
    * - 0x030
      - ``SYMBOLS``
      - R
      - core
-     - [15:0] complete symbols since reset, wrapping
+     - [15:0] symbols ended since reset, short ones included, wrapping
    * - 0x034
      - ``FULL_SCALE``
      - R
@@ -319,6 +325,9 @@ set.
      - register
      - [5:0] ``window`` start tap, [13:8] ``precursor``, [21:16] ``range_start``, [29:24] ``range_last``
        (the range is ``range_last`` + 1 taps long), [31] ``enable``; all reset to 0
+
+The register block answers one access at a time, a complete write before a waiting read. A register access is
+answered at the first ``s_axil_aclk`` edge after its request is complete and the previous response has been taken.
 
 Counters saturate at their largest value. An address in 0x0000 to 0x0FFF that is not listed gives DECERR on read
 and write. A write to a read-only register is ignored and answered OKAY. Releases 1.0 to 1.0.2 have no
@@ -423,7 +432,8 @@ Requests that meet
    * - Case
      - Outcome
    * - A write (address and data accepted) and a read wait in the same cycle
-     - The write is done first, and the read returns the written value.
+     - The write is done first, and the read returns the written value (a read of ``APPLY`` can already find it
+       cleared by the copy that the write starts).
    * - A write of ``APPLY`` = 1 in the cycle that the core's copy clears it
      - ``APPLY`` stays set, and another copy follows at the next copy moment.
    * - A staging register written while ``APPLY`` is set

@@ -150,7 +150,8 @@ Control starts a segment only when all of these hold, and otherwise waits with t
 
 A segment's tap-buffer bank is complete about 1,067 cycles after the segment starts, and the bank must be empty
 981 cycles later, so its 512 reads need 52.2% of those cycles. Rule 2 therefore costs nothing while
-``m_axis_tready`` is high at least 53% of the time.
+``m_axis_tready`` is high in at least 520 of every 981 consecutive cycles. The bound is a window, not a long-run
+share: ready that comes in long blocks can miss it at a higher share.
 
 Symbol boundary
 ~~~~~~~~~~~~~~~
@@ -166,7 +167,8 @@ symbol's last segment overlaps the next symbol.
 
 While control waits for the first segment of a symbol, it drops any full grid bank whose first-of-symbol flag is
 clear (an extra segment). While it waits for the next segment of a symbol, a full bank with the flag set ends the
-symbol early (a short symbol). Both are counted.
+symbol early (a short symbol). Both are counted. Control drops an extra segment's bank before it can start the next
+segment, so that start comes at least 7 edges after the edge that accepts the extra segment's last beat.
 
 Number formats
 --------------

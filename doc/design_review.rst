@@ -203,8 +203,10 @@ worked through the same way as the plan, and these cases came out of it.
    * - C-5
      - A port path lost 22 ps of hold from the global-route estimate to extraction and failed sign-off at FF.
      - serious
-     - The flow repairs port paths with 15 ps of hold margin over the flow's own 15 ps.
-     - sign-off ``slack`` at FF
+     - The flow repairs port paths, inputs and outputs, with 15 ps of hold margin over the flow's own 15 ps: every
+       minimum port delay derived from the margin is lowered by it.
+     - sign-off ``slack`` at FF; ``make check`` (port hold margin), which fails on a minimum delay that the margin
+       raises
    * - C-6
      - A swap-only ECO written from an openroad session left the 25 nets of its four swapped cells without wires.
        The stage's own extraction then read those nets unloaded and reported +16.1 ps, while sign-off's LVS and

@@ -227,6 +227,7 @@ check: place
 	@for mode in func shift; do \
 		echo "check: constraints in mode $$mode"; \
 		HERON_ODB=$(CHECK_ODB) HERON_MODE=$$mode HERON_SDC=$(FLOW)/constraints/heron_cec_$$mode.sdc \
+			HERON_PORT_HOLD_PROBE=$(call config_value,HERON_PORT_HOLD_MARGIN) \
 			$(OPENROAD) -exit $(FLOW)/scripts/check_constraints.tcl || exit 1; \
 	done
 	@echo "check: sign-off early run"
@@ -259,4 +260,16 @@ check-selftest: place
 		echo "selftest: the damaged SDC passed, which it must not"; exit 1; \
 	fi
 	@grep -E "^FAIL shift names" $(WORK)/selftest/sdc.log || { echo "selftest: the damaged SDC failed elsewhere"; exit 1; }
+	@echo "selftest: an SDC whose outputs' minimum delays rise with the port hold margin"
+	sed '/set_output_delay/s/-min \[expr {-$$port_hold}\]/-min $$port_hold/' $(FLOW)/constraints/heron_cec_func.sdc \
+		> $(WORK)/selftest/raised_func.sdc
+	@! cmp -s $(FLOW)/constraints/heron_cec_func.sdc $(WORK)/selftest/raised_func.sdc \
+		|| { echo "selftest: the edit to the outputs' minimum delays matched nothing"; exit 1; }
+	@if HERON_ODB=$(CHECK_ODB) HERON_MODE=func HERON_SDC=$(WORK)/selftest/raised_func.sdc \
+		HERON_PORT_HOLD_PROBE=$(call config_value,HERON_PORT_HOLD_MARGIN) \
+		$(OPENROAD) -exit $(FLOW)/scripts/check_constraints.tcl > $(WORK)/selftest/port_hold.log 2>&1; then \
+		echo "selftest: the raised minimum delays passed, which they must not"; exit 1; \
+	fi
+	@grep -E "^FAIL func port hold margin" $(WORK)/selftest/port_hold.log \
+		|| { echo "selftest: the raised minimum delays failed elsewhere"; exit 1; }
 	@echo "selftest: every damaged input failed where it should"

@@ -78,5 +78,19 @@ for { set i 0 } { $i < [llength $source] } { incr i } {
 verdict [expr { [llength $bare] == 0 }] "$mode reasons" "exceptions without a comment above, lines: $bare"
 verdict [expr { [llength $tap_network] == 0 }] "$mode tap network" "exceptions naming u_tap_network, lines: $tap_network"
 
+# Minimum port delays derived from the layout flow's port hold margin make each port's hold check harder by it.
+# Mode func must have such delays; another mode may have none.
+source [file join [file dirname [info script]] check_port_hold.tcl]
+if { ![info exists ::env(HERON_PORT_HOLD_PROBE)] || ![string is double -strict $::env(HERON_PORT_HOLD_PROBE)]
+     || $::env(HERON_PORT_HOLD_PROBE) <= 0 } {
+  verdict 0 "$mode port hold margin" "HERON_PORT_HOLD_PROBE gives no positive margin to try"
+} else {
+  lassign [heron_port_hold_check $sdc $::env(HERON_PORT_HOLD_PROBE)] ok detail
+  if { !$ok && $mode ne "func" && $detail eq "no minimum port delay depends on the margin" } {
+    set ok 1
+  }
+  verdict $ok "$mode port hold margin" $detail
+}
+
 puts "check: $failures failed"
 exit [expr { $failures ? 1 : 0 }]

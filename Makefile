@@ -213,6 +213,18 @@ leakage:
 		echo "leakage: $$corner"; grep -E "^(Group|Macro|Total)" build/leakage_$$corner.log; \
 	done
 
+# Worst hold slack of the port paths by group at each corner, under sign-off's constraints (the port hold margin at
+# 0) and the views' SPEF, on release 1.2's final database
+.PHONY: port-hold
+
+port-hold:
+	@for corner in $(VIEW_CORNERS); do \
+		HERON_CORNER=$$corner HERON_ODB=$(FINAL_ODB) HERON_SPEF=$(VIEWS)/heron_cec.spef \
+			HERON_SDC=flow/constraints/heron_cec_func.sdc $(OPENROAD) -exit flow/scripts/port_hold.tcl \
+			> build/port_hold_$$corner.log 2>&1 || { tail -20 build/port_hold_$$corner.log; exit 1; }; \
+		grep "^port hold:" build/port_hold_$$corner.log; \
+	done
+
 # The project's own checks on the final database, each run to its end so that every miss shows
 FINAL_CHECKS := check-final-floorplan check-final-clock-tree check-final-central-network check-final-scan \
 	check-final-four-state check-final-four-state-netlist check-final-start-bench check-final-bench-1-1 check-views \

@@ -42,6 +42,12 @@ the build signed off at `df9cc8b`. Earlier releases' figures are in `doc/release
 
 ## Signed off and open
 
+- Release 1.2.1 (open): release 1.2's design built with the layout flow's port hold margin on the outputs too
+  (`47684c8`, design review case C-5) and the interface corrected. In a clean clone of `3749973` on a new host,
+  `make signoff` rebuilt release 1.0.2's flow and release 1.1's ECO byte-equal to their releases; release 1.2's
+  ECO, its sign-off, the final checks and `make port-hold` were still running at this commit
+  (`runs/release_1_2_1.rst`). Release 1.0.2's configuration failed `rtl` on that host (proof out of time at
+  patience 4).
 - Release 1.2, commit `b94599a`: in a clean clone on a new host, `make signoff` rebuilt every database of releases
   1.0.2, 1.1 and 1.2 byte-equal to the signed-off ones, passed the final checks and ended in SIGNOFF PASS for all
   three configurations; `signoff run signoff/heron_cec_eco2.toml --release` ended in SIGNOFF PASS

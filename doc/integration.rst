@@ -14,6 +14,62 @@ NUM_CORES=8`` in a clean checkout of ``627cafa`` then ran the project's checks a
 same database, which ended in SIGNOFF PASS. Release 1.0.1's figures are in ``release_1_0_1.rst`` and 1.0's in
 ``closing_pass.rst``.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2's design built again with the layout flow's port hold margin on the outputs too (see
+the release notes). For the chip it changes nothing. ``make signoff`` in a clean clone of ``3749973`` rebuilt the
+final database byte-equal to release 1.2's (sha1 ``d2ffbf86f8b4``) and the LEF and Liberty views byte-equal to the
+committed ones, so the committed views serve release 1.2.1; the GDS, netlists, SPEF and SDC are written from that
+database by the same scripts (not compared byte for byte, since release 1.2's copies were not kept). Its sign-off
+ended in SIGNOFF PASS, with release 1.2's figures. The interface document is corrected in nine places (listed in the
+release notes); the block's behaviour is the same.
+
+Worst hold slack by port group on the final database, under the block's sign-off constraints with the extracted
+parasitics (``make port-hold`` in the release runs, ``release_1_2_1.rst`` in the run records). Each figure is the
+worst hold slack of the group's paths inside the block when your logic gives the budgets' minimum delay of 0 ps
+(see `Interfaces`_):
+
+.. list-table:: Worst hold slack by port group, mode ``func``, extracted
+   :header-rows: 1
+
+   * - Group
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Inputs ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``
+     - +56.3
+     - +46.4
+     - +33.2
+   * - Input ``m_axis_tready``
+     - +113.3
+     - +73.6
+     - +44.4
+   * - Inputs ``s_axil_``
+     - +39.3
+     - +21.2
+     - +11.4
+   * - Input ``rst_n``
+     - +58.4
+     - +44.6
+     - +24.8
+   * - Output ``s_axis_tready``
+     - +164.8
+     - +101.8
+     - +70.3
+   * - Outputs ``m_axis_``
+     - +121.6
+     - +75.4
+     - +54.4
+   * - Outputs ``s_axil_``
+     - +196.5
+     - +139.4
+     - +103.9
+   * - Outputs ``scan_out``
+     - +102.1
+     - +58.9
+     - +39.6
+
 Release 1.2
 -----------
 
@@ -201,6 +257,8 @@ is 27 ps for setup and 8 ps for hold on every clock.
 
 In mode ``shift`` every port has 2,000 ps in and out against the 5 ns shift clock, with the same drivers and 4 fF
 on each output.
+The worst hold slack that each group keeps inside the block at each corner, with these minimum delays, is given
+under `Release 1.2.1`_.
 
 You can time the block in two ways. Flat, you read ``heron_cec.v`` with ``heron_cec.spef`` under your own SDC,
 which gives the most exact figures. Through the Liberty views, you read the view of the corner with the kit's

@@ -1,6 +1,119 @@
 Heron-CEC release notes
 =======================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is release 1.2's design built again with the layout flow's port hold margin on the outputs as well
+as the inputs, and with the interface corrected in nine places. The flow's constraints now lower every minimum port
+delay derived from ``HERON_PORT_HOLD_MARGIN`` (15 ps) by that margin, so that the flow repairs the paths into
+``s_axis_tready``, the ``m_axis_`` outputs, the ``s_axil_`` outputs and ``scan_out`` to the margin over sign-off's
+bar, as it does the inputs' (case C-5 in the design review). In releases 1.0 to 1.2 the outputs' minimum delays
+were raised by the margin, which made each output's hold check in the flow 15 ps easier than sign-off's, not 15 ps
+harder. Sign-off reads the constraints with the margin at 0, so its checks are unchanged.
+
+The constraints are a build input of every stage, so the whole chain was built again: release 1.0.2's flow, release
+1.1's ECO and release 1.2's ECO. In a clean clone of ``3749973`` on a new host with another CPU, ``make signoff
+NUM_CORES=8`` gave every database byte-equal to its release's (release 1.0.2's final ``a88a2e143909``, release 1.1's
+``307abef79079``, release 1.2's ``d2ffbf86f8b4``): with the margin on the outputs, the flow's hold repair found no
+output path short of its target and did nothing new. The LEF and Liberty views came out byte-equal to the committed
+ones, and release 1.2's configuration ended in SIGNOFF PASS at every corner and mode (``release_1_2_1.rst`` in the
+run records). The layout and its figures are therefore release 1.2's. The hold slack that each port group keeps at
+sign-off is:
+
+.. list-table:: Worst hold slack by port group on the final database, sign-off's constraints, extracted (``make port-hold``)
+   :header-rows: 1
+
+   * - Group
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - Inputs ``s_axis_tdata``, ``tvalid``, ``tlast``, ``tuser``
+     - +56.3
+     - +46.4
+     - +33.2
+   * - Input ``m_axis_tready``
+     - +113.3
+     - +73.6
+     - +44.4
+   * - Inputs ``s_axil_``
+     - +39.3
+     - +21.2
+     - +11.4
+   * - Input ``rst_n``
+     - +58.4
+     - +44.6
+     - +24.8
+   * - Output ``s_axis_tready``
+     - +164.8
+     - +101.8
+     - +70.3
+   * - Outputs ``m_axis_``
+     - +121.6
+     - +75.4
+     - +54.4
+   * - Outputs ``s_axil_``
+     - +196.5
+     - +139.4
+     - +103.9
+   * - Outputs ``scan_out``
+     - +102.1
+     - +58.9
+     - +39.6
+
+The flow's target for each group is 30 ps under these constraints at its own estimate (the margin and the flow's
+hold margin of 15 ps); sign-off's bar is 0.
+
+What changes for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Nothing in the layout or the views: GDS, LEF, Liberty, netlists, SPEF and SDC are release 1.2's, and ``ID`` still
+  reads 0x4845_0003.
+- The interface (Heron-CEC interface) now states: the refill delay from the last cycle of a segment's last antenna
+  slot to the ingress's next beat, with up to two beats taken into the skid buffer while both banks are full; a
+  start at least 7 edges after the last beat of an extra segment; that only a core reset makes the ingress wait for
+  ``tuser``; the receiver's duty as at least 520 ready cycles in every 981 consecutive cycles, not a long-run 53%;
+  short symbols in ``SYMBOLS`` and ``SYMBOL_CYCLES``; an extra segment with an early ``tlast`` counted in both
+  rows; ``SYMBOL_CYCLES``, ``WINDOWS0`` and ``WINDOWS1`` reading 0 after a core reset until their first update; the
+  register block's response time; and that a read of ``APPLY`` that meets its write can find it already cleared.
+  The specification's Segment start rules and Symbol boundary paragraphs and the design review's DR-8 row say the
+  same. The block was not changed; the cases behind these statements were not run again in this release.
+
+Build
+~~~~~
+
+- ``make check`` checks the sign of the port hold margin: it reads the func constraints twice in a child
+  interpreter, with the margin unset and with the flow's margin, and fails unless every minimum port delay that
+  moves drops by exactly the margin. Its selftest (``make check-selftest``) puts the outputs' old sign back in a
+  copy and must fail; on release 1.2's constraints the check fails with 4 of 8 such delays not lowered.
+- ``make port-hold`` gives the table above at SS, TT and FF, from the final database and the views' SPEF, and fails
+  on a group without a timed hold path.
+- No ECO script or patch left the build: the chain still applies release 1.1's and release 1.2's ECOs to release
+  1.0.2's layout.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Release 1.2's list (below) stands, with these:
+
+- Two input groups keep less hold at FF than the flow aims for at its estimate: the ``s_axil_`` inputs +11.4 ps
+  and ``rst_n`` +24.8 ps, extracted, against 30 ps (the table above). Both pass sign-off. The flow's estimate of
+  these paths was not read, so whether the gap is the estimate's or a path that repair did not reach is not known.
+  The output groups keep 39.6 ps or more at FF.
+- On release 1.2.1's host, release 1.0.2's configuration (patience 4) failed ``rtl``: its proof was cut off beside
+  release 1.1's ECO build, and the group reported 738 registers as differing, as release 1.2's configuration did at
+  patience 4. Release 1.1's sign-off was stopped there to leave the host to release 1.2's. Both databases are
+  byte-equal to those signed off in release 1.2's runs (``release_1_2.rst``).
+- That host routed about half as fast as the earlier ones (release 1.0.2's detailed route 2 h 59 min, against 1 h
+  30 min to 1 h 37 min), so a whole ``make signoff`` there takes about 7 hours.
+
+How far a rebuild repeats
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Release 1.2.1 is the first build on another CPU (Intel, family 6 model 85, where the earlier builds ran on AMD
+  EPYC, family 25 model 1) with the same OpenROAD, Yosys and libm: every database of the chain came out byte-equal
+  to the earlier hosts' at 8 threads.
+
 Release 1.2
 -----------
 
@@ -143,8 +256,8 @@ How far a rebuild repeats
   ``19d4b75`` keeps) and the ECO steps at ``19d4b75``; release 1.0.2's start database, every ECO database (netlist
   change, placement, both route passes, closure) and the final database (``307abef79079``) came out byte for byte as
   in the working build, and the views equal to the committed ones (``runs/release_1_1.rst``).
-- Every build compared so far ran on hosts with one fingerprint (``build/flow/host.log``); no other CPU or binary has
-  been tried.
+- Until release 1.2.1 every build compared ran on hosts with one fingerprint (``build/flow/host.log``); release
+  1.2.1's ran on another CPU (above). No other binary has been tried.
 
 Release 1.1
 -----------

@@ -421,14 +421,14 @@ has a record in this folder.
      - 93,953 cells (46.5%)
      - ``release_1_2.rst``
    * - Release 1.2.1, clean clone on a new host (another CPU): ``make signoff NUM_CORES=8`` from an empty build
-       folder, with the outputs' port hold margin restored
+       folder, with the outputs' port hold margin restored; ``make port-hold``
      - ``3749973``
-     - release 1.0.2's flow and release 1.1's ECO byte-equal to their releases; 1.0.2's sign-off failed ``rtl``
-       (proof out of time); release 1.2's ECO and sign-off running at this row's writing
-     - +14.1 (1.0.2 database, sign-off)
+     - every database of 1.0.2, 1.1 and 1.2 byte-equal to its release's, views equal; SIGNOFF PASS for 1.2, final checks passed; 1.0.2's
+       failed ``rtl`` (proof out of time), 1.1's stopped
+     - +13.5 (sign-off)
      - 0
-     - +6.4 (FF, sign-off)
+     - +6.4 (FF, sign-off); ports +11.4 (``s_axil_`` inputs, FF)
      - not read
-     - 0 beyond a stock block's
-     - 1.0.2 and 1.1 databases as released
+     - 0 beyond a stock block's, LVS clean
+     - 93,953 cells (46.5%)
      - ``release_1_2_1.rst``

@@ -6,19 +6,21 @@ into 64 delay taps with a four-lane IDFT, cuts a four-tap window for each of up 
 streams the windows in block floating point (7-bit I/Q, shared exponent) to the beamforming weight engine. The
 block, `heron_cec`, is hardened flat in ASAP7 at 1.125 GHz (889 ps, SS, 0.63 V, 100 C) with ten SRAM macros.
 
-![Layout of release 1.2: macros, cells by unit, and the clock spine on M6 and M7](runs/heron_cec_1_2.png)
+![Layout of release 1.2.1: macros, cells by unit, and the clock spine on M6 and M7](runs/heron_cec_1_2.png)
 
-Release 1.2's final database (sha1 `d2ffbf86f8b4`, `make eco2-image`): the ten SRAM macros, cells coloured by unit,
-the clock spine on M6 and M7. `runs/heron_cec_1_2_detail.png` shows the ECO's two cells beside sequence macro 0.
+Release 1.2.1's final database, byte-equal to release 1.2's (sha1 `d2ffbf86f8b4`, `make eco2-image`): the ten SRAM
+macros, cells coloured by unit, the clock spine on M6 and M7. `runs/heron_cec_1_2_detail.png` shows release 1.2's
+two ECO cells beside sequence macro 0.
 
-## Release 1.2
+## Release 1.2.1
 
-Release 1.2 is commit `b94599a`: it keeps every word of the sequence store through a register reset, a core reset
-or both, and reads `ID` as 0x4845_0003, as a functional ECO of 2 cells on release 1.1's final database
-(`eco/store_reset/`, `runs/eco_store_reset.rst`). The figures come from the release runs in a clean clone:
-`signoff run signoff/heron_cec_eco2.toml --release` at `b94599a` and the final checks of `make signoff`
-(`runs/release_1_2.rst`; databases built at `0f08edd`, whose build inputs `b94599a` keeps). They equal those of
-the build signed off at `df9cc8b`. Earlier releases' figures are in `doc/release_notes.rst`.
+Release 1.2.1 is commit `3749973`: release 1.2's design, built with the layout flow's port hold margin (15 ps)
+lowering the outputs' minimum delays as well as the inputs' (design review, case C-5), and with the interface
+corrected in nine places. Every database came out byte-equal to release 1.2's, so the layout, the views in `views/`
+and the figures below are 1.2's; `make port-hold` gives each port group's hold slack. The figures come from the runs
+in a clean clone at `3749973` (`runs/release_1_2_1.rst`): `make signoff`, whose sign-off of release 1.2's
+configuration gives the sign-off rows, and `make port-hold`. Earlier releases' figures are in
+`doc/release_notes.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -38,28 +40,29 @@ the build signed off at `df9cc8b`. Earlier releases' figures are in `doc/release
 | Views against the database | 1% or 1 ps | within 0.91 ps | `make check-views` |
 | Store cut by resets, words changed | none | 0 in 24,480 cuts | `make eco2-store-cuts` |
 | Mutants caught (all, control); coverage | 26/30, 14/20; 90% | 28/30, 18/20; 92.8% | sign-off |
-| Sign-off, SS, TT, FF, func and shift | SIGNOFF PASS | SIGNOFF PASS, `--release` included | sign-off |
+| Port hold slack, worst group (FF) | 0 | inputs +11.4 ps (`s_axil_`), outputs +39.6 ps (`scan_out`) | `make port-hold` |
+| Sign-off, SS, TT, FF, func and shift | SIGNOFF PASS | SIGNOFF PASS (`make signoff`, `--record`) | sign-off |
 
 ## Signed off and open
 
-- Release 1.2.1 (open): release 1.2's design built with the layout flow's port hold margin on the outputs too
-  (`47684c8`, design review case C-5) and the interface corrected. In a clean clone of `3749973` on a new host,
-  `make signoff` rebuilt release 1.0.2's flow and release 1.1's ECO byte-equal to their releases; release 1.2's
-  ECO, its sign-off, the final checks and `make port-hold` were still running at this commit
-  (`runs/release_1_2_1.rst`). Release 1.0.2's configuration failed `rtl` on that host (proof out of time at
-  patience 4).
-- Release 1.2, commit `b94599a`: in a clean clone on a new host, `make signoff` rebuilt every database of releases
-  1.0.2, 1.1 and 1.2 byte-equal to the signed-off ones, passed the final checks and ended in SIGNOFF PASS for all
-  three configurations; `signoff run signoff/heron_cec_eco2.toml --release` ended in SIGNOFF PASS
-  (`runs/release_1_2.rst`). The views in `views/` are 1.2's. Release 1.2's configuration needs patience 8: at 4
-  its `rtl` proof ran out of time beside other runs and that group failed.
+- Release 1.2.1, commit `3749973`: in a clean clone on a new host with another CPU, `make signoff` rebuilt every
+  database of releases 1.0.2, 1.1 and 1.2 byte-equal to the released ones and the LEF and Liberty views equal to
+  those in `views/`, and ended in SIGNOFF PASS for release 1.2's configuration at every corner and mode
+  (`runs/release_1_2_1.rst`). On that host release 1.0.2's configuration failed `rtl` (its proof cut off at
+  patience 4 beside the ECO build) and release 1.1's sign-off was stopped, so `make signoff` ended with a failure;
+  both databases are the ones signed off in release 1.2's runs. `signoff run --release` was not run for 1.2.1.
+- Release 1.2, commit `b94599a` (`runs/release_1_2.rst`): the same layout, signed off with `signoff run --release`.
+  Release 1.2's configuration needs patience 8: at 4 its `rtl` proof ran out of time beside other runs.
 - Release 1.1, commit `19d4b75` (`runs/release_1_1.rst`); release 1.0.2, commit `66d70f4`
   (`runs/release_1_0_2.rst`). Both have the word-0 erratum that 1.2 fixes (`doc/release_notes.rst`); `make
   eco-known-miss` shows it failing on 1.1's RTL.
+- The release ECOs of 1.1 and 1.2 (`eco/full_scale/`, `eco/store_reset/`) stay in the build: release 1.2.1's
+  layout is still release 1.0.2's flow with both applied.
 - `signoff/pending` is empty. Known weaknesses and how far a rebuild repeats: `doc/release_notes.rst`, Release
-  1.2. Every run: `runs/runs.rst`.
-- CI (`.ci/run`) on a fresh clone of `336ea0a` with an empty HOME, alone on the release host, passed in 1,050 s
-  (17.5 min), within the 20-minute aim; at `0f08edd`, beside the release build, in 1,013 s.
+  1.2.1 and Release 1.2. Every run: `runs/runs.rst`.
+- CI (`.ci/run`) on a fresh clone of `3749973` with an empty HOME passed in 1,569 s (26 min), over the 20-minute
+  aim, beside the release clone's synthesis and placement; the commits after it change documents and run records
+  only. At `336ea0a`, alone on a release host, it passed in 1,050 s.
 
 ## Using the repository
 
@@ -79,11 +82,13 @@ clock-tree selftest, the scan shift and the four-state simulations.
 | `make place`, `make final` | release 1.0.2's flow to placement, and to the final database and GDS (`build/flow`) |
 | `make eco-final`, `make eco2-final` | release 1.1's ECO on 1.0.2's database, and 1.2's on 1.1's, each step keyed on its inputs' content |
 | `make views`, `make check-views`, `make views-commit` | GDS, LEF, netlists, SPEF, SDC per mode and Liberty per corner of release 1.2; their check; copy into `views/` |
+| `make port-hold` | worst hold slack of each port group at SS, TT and FF under sign-off's constraints, from the final database and the views' SPEF |
 | `make final-checks` | floorplan, clock tree, central network, scan, four-state, releases 1.0.2's and 1.1's benches, views, spine and store cuts on release 1.2, each with its selftest |
 
-Make `build/` a link to a cache folder before long runs. In the release clone the whole chain took 4 h 18 min
-to its last database and first sign-offs, most of it release 1.0.2's detailed route (1 h 37 min, 40.6 GB), and
-one sign-off run takes 35 to 45 minutes at 8 threads; only one runs at a time.
+Make `build/` a link to a cache folder before long runs. In release 1.2.1's clean clone the whole chain took 6 h
+11 min to its last database, most of it release 1.0.2's detailed route (2 h 59 min, 40.9 GB, on a host about half
+as fast in routing as release 1.2's, where the chain took 4 h 18 min); one sign-off run takes 35 to 60 minutes at 8
+threads, and only one runs at a time.
 
 ## Tools
 
